@@ -1,0 +1,24 @@
+// Clock root mux, select = 1 takes the test clock
+module nlc_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk
+);
+
+  logic select_n;
+
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A  (select),
+    .Y  (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (clk_func),
+    .A2 (select_n),
+    .B1 (clk_test),
+    .B2 (select),
+    .Y  (clk)
+  );
+
+endmodule
