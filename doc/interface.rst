@@ -96,6 +96,8 @@ offset    name           access contents
 0x024     COEF3          RO     core; c3, sign-extended to 32 bits
 0x028     ERR2           RO     core; e2 of the last accepted solve, sign-extended
 0x02C     ERR3           RO     core; e3 of the last accepted solve, sign-extended
+0x030     REC_START      RO     core; beats accepted since the core reset before the last
+                                solved record's first beat, 24 bits, wrapping
 0x040     SUM_A_LO       RO     core; bits 31:0 of the last record's total A
 0x044     SUM_A_HI       RO     core; bits 39:32 of A, sign-extended to 32 bits
 0x048     SUM_C_LO/HI    RO     core; total C, at 0x048 and 0x04C
@@ -174,6 +176,8 @@ map or FOLD write while records are in      no effect on them until COMMIT
 flight
 COMMIT within four cycles of a record's     the record may or may not be STALE
 first beat
+COMMIT during a fill                        the fill restarts at the next beat, no abort
+                                            is counted
 two COMMITs during one record               the same as one
 new result while coef_valid is high         dropped, counted, c2 and c3 unchanged
 event and W1C write on one IRQ bit          the bit stays set

@@ -52,8 +52,13 @@ CTRL.ENABLE is set. If adc_valid is low in any cycle before the record's
 is set, and the record starts again at the next valid beat into the same
 buffer. A record with a gap would splice two stretches of time.
 
-Each record gets a 4-bit sequence number, counted from 0 after reset, when
-its first beat is accepted (a restarted record gets a new one). Buffer words
+Each record gets a 4-bit sequence number when its 256th beat is accepted,
+counted from 0 after reset, so aborted fills use no number. The capture unit
+also counts accepted beats (24 bits, from 0 after reset, wrapping) and keeps
+the count at each record's first beat as the record's start stamp, which the
+solver reports in REC_START. A fill in progress when a COMMIT takes effect is
+restarted at the next beat, without counting an abort, so every record began
+either wholly before or wholly after a commit. Buffer words
 hold one beat, sample i of the beat in bits 16i+15 to 16i, sign-extended to
 16 bits. Sample n of the record is in word n/8, lane n mod 8. Buffer A is
 filled first after reset, then the buffers alternate.
@@ -296,9 +301,9 @@ effect, and whose result is not yet on the coefficient port, is rejected with
 the STALE flag. A record that was captured under the old band plan is
 therefore never judged by the new map. The window is not staged. It is
 written directly, and a change takes effect for the records captured after
-the next COMMIT, because the records in flight are rejected. A record whose
-first beat is accepted within four clk_core cycles of the commit taking
-effect may go either way. A reset of the clk_cfg domain clears the active
+the next COMMIT, because the records in flight are rejected. A commit takes effect within four clk_core cycles of the AXI write
+response, and a fill in progress then restarts, so a record whose first beat
+is accepted in those cycles may go either way. A reset of the clk_cfg domain clears the active
 set and acts as a commit.
 
 Reference model
@@ -532,10 +537,13 @@ and ``sol_rd_word[1:0]``; ``sol_rd_data[63:0]`` is valid two cycles later.
 The solver finishes within 2,000 cycles, well before the next swap.
 
 Commit tracker. ``nlc_capture`` keeps ``first_valid[3:0]``, the sequence
-number that the next record would get when the latest commit took effect. A
-record is stale when (first_valid - seq) mod 16 lies in 1 to 7. At most four
-records are in flight, so the comparison is exact. The solver applies it when
-a record leaves.
+number that the next completed record will get, as it stood when the latest
+commit took effect. A record is stale when (first_valid - seq) mod 16 lies in
+1 to 7. At most four completed records are in flight, so the comparison is
+exact. The solver applies it when a record leaves. The capture unit also
+keeps the start stamps of the last four records, indexed by seq[1:0], as
+``stamp0`` to ``stamp3`` (24 bits each), and the solver copies the one of its
+record into REC_START.
 
 Registers and core. ``nlc_regs`` drives levels (ENABLE, STEP_K, COND_M, the
 active map, FOLD and XSHIFT, ``commit_toggle``, ``cfg_in_reset``) that the
