@@ -69,8 +69,9 @@ both be valid before the port takes them, and it raises awready and wready
 together for one cycle. If a write and a read are both waiting in the same
 cycle, the write is served first, so the read returns the written value. A
 response is held until bready or rready is seen. Accesses to an address that
-no register decodes complete with SLVERR, reads returning 0. Byte strobes act
-on every read-write register. A window write needs all four strobes, and one
+no register decodes complete with SLVERR, reads returning 0. Address bits 1:0
+are ignored. A write to a read-only register completes with OKAY and has no
+effect. Byte strobes act on every read-write register. A window write needs all four strobes, and one
 with any strobe low completes with SLVERR and no effect.
 
 Registers
@@ -84,7 +85,7 @@ resets.
 offset    name           access contents
 ========= ============== ====== ==========================================================
 0x000     CTRL           RW     see below
-0x004     COMMIT         WO     bit 0 = 1 copies the staged map, FOLD and XSHIFT into the
+0x004     COMMIT         WO     bit 0 = 1 with wstrb[0] set copies the staged map, FOLD and XSHIFT into the
                                 active set; reads as 0
 0x008     STATUS         RO     see below
 0x00C     IRQ_STATUS     W1C    bit 0 UPDATE, 1 REJECT, 2 DROP, 3 ABORT
@@ -183,7 +184,10 @@ new result while coef_valid is high         dropped, counted, c2 and c3 unchange
 event and W1C write on one IRQ bit          the bit stays set
 write and read waiting in one cycle         write first
 rst_core_n during a fill or transform       every record in flight is abandoned; no result
-rst_core_n during a window access           SLVERR, no effect
+rst_core_n during a window access           an access that the core has not performed when
+                                            its reset asserts completes with SLVERR and has
+                                            no effect; one that it has performed completes
+                                            with OKAY
 rst_cfg_n during an AXI access              the access is abandoned without a response
 rst_cfg_n while records are in flight       counts as a COMMIT; they end as STALE
 =========================================== ===================================================

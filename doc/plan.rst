@@ -47,7 +47,9 @@ back end never holds a stale beat. While no buffer is free, or while
 CTRL.ENABLE is clear, accepted beats are discarded.
 
 A record starts at the first beat accepted while a buffer is free and
-CTRL.ENABLE is set. If adc_valid is low in any cycle before the record's
+CTRL.ENABLE is set. ENABLE is checked only when a record starts, so a fill in
+progress when ENABLE clears is completed, and an aborted fill restarts only
+while ENABLE is set. If adc_valid is low in any cycle before the record's
 256th beat, the record is aborted, ABORT_COUNT is incremented, IRQ_STATUS.ABORT
 is set, and the record starts again at the next valid beat into the same
 buffer. A record with a gap would splice two stretches of time.
@@ -499,7 +501,8 @@ Capture to basis. ``buf_full[1:0]`` is high from a buffer's last beat until
 the basis pulses ``buf_release[i]`` after reading its last word, and
 ``buf_seq0``/``buf_seq1`` hold each buffer's sequence number. The basis reads
 with ``buf_rd_en``, ``buf_rd_sel`` and ``buf_rd_addr[7:0]``; ``buf_rd_data``
-is valid two cycles later (macro, then a register). The basis takes the
+is valid two cycles later (macro, then a register) and holds until the data
+of the next read. The basis takes the
 buffers in the order they filled (``buf_next`` names the older full one).
 
 Basis to FFT. The basis keeps the FFT's slot counter (0 to 1,535), which
@@ -508,8 +511,10 @@ cycle in which the registered ``fft_clock_enable`` is high. In slot 0 it
 raises ``fft_in_start``. ``fft_in_data[15:0]`` carries r, b2 and b3 of sample
 n in slots 3n, 3n+1 and 3n+2, and ``fft_in_tag[7:0]`` = {valid, seq[3:0],
 frame[2:0]} is held for the whole slot cycle. A frame set with valid clear
-carries zeros. ``fft_clock_enable`` is high while a frame is to be sent, while
-``fft_busy`` (a valid frame still in the FFT) is high, and during reset.
+carries zeros. The slot counter is 0 after reset. The basis chooses each frame set ten
+slots before its slot 0. ``fft_clock_enable`` is a register, high while a
+full buffer waits or a valid frame set is being sent, while ``fft_busy`` (a
+valid frame still in the FFT) is high, and during reset.
 
 FFT to spectrum. For every output value of a valid frame whose bin is below
 256, ``fft_out_valid`` is high with ``fft_out_stream[1:0]`` (0 r, 1 b2, 2 b3),
