@@ -59,7 +59,9 @@ discarded.
 coef_valid rises with a new {c3, c2} and stays high, with coef_data stable,
 until the edge at which coef_ready is high. coef_data keeps its value after
 the transfer. A result that arrives while coef_valid is still high is dropped
-and counted, and c2 and c3 do not change.
+and counted, and c2 and c3 do not change. A result is dropped if coef_valid
+is high in the cycle it is decided, even when coef_ready takes the previous
+result in that same cycle.
 
 AXI4-Lite port
 --------------
@@ -95,8 +97,9 @@ offset    name           access contents
 0x01C     DROP_COUNT     RO     core; results dropped at a busy port, 16 bits, saturates
 0x020     COEF2          RO     core; c2, sign-extended to 32 bits
 0x024     COEF3          RO     core; c3, sign-extended to 32 bits
-0x028     ERR2           RO     core; e2 of the last accepted solve, sign-extended
-0x02C     ERR3           RO     core; e3 of the last accepted solve, sign-extended
+0x028     ERR2           RO     core; e2 of the last record that no flag rejected (also
+                                when its result was dropped), sign-extended
+0x02C     ERR3           RO     core; e3 of that record, sign-extended
 0x030     REC_START      RO     core; beats accepted since the core reset before the last
                                 solved record's first beat, 24 bits, wrapping
 0x040     SUM_A_LO       RO     core; bits 31:0 of the last record's total A
@@ -149,7 +152,10 @@ bits   field            function
 23:16  ENTRY_COUNT      core; entries of the last solved record, 0 to 128
 ====== ================ ==============================================================
 
-Bits 13 to 8 and ENTRY_COUNT change together when a record leaves the solver.
+Bits 13 to 8, ENTRY_COUNT, REC_START, ERR2, ERR3 and the SUM registers change
+together when a record leaves the solver. RECORD_COUNT counts at entry to the
+solver. STALE is judged with the commit state as it stands when the record
+leaves.
 A record that is dropped at the port has UPDATED clear and none of the
 rejection flags set.
 

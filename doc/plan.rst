@@ -173,6 +173,12 @@ bin k-1. Entries are numbered from 0 in ascending bin order. At most 128
 entries exist. Selected bins of entry 128 and beyond are skipped, and the
 record gets the ENTRY_OVERFLOW flag.
 
+The sequencer copies the active map, FOLD and XSHIFT into shadow registers
+when it starts frame 0 of a record, and every frame of that record uses the
+copies. XSHIFT travels with the update bundle. Frames 1 to 6 that arrive with
+no open record (only after a reset) are skipped, and frame 0 always starts a
+new record.
+
 For each frame of a record the sequencer makes five passes, and in each pass
 it scans bins 0 to 255 in ascending order, one a cycle, and issues one
 product for every selected bin that belongs to an entry below 128. A frame
@@ -205,7 +211,8 @@ an entry, at address = entry. Words 1 to 3 hold {re[31:0], im[31:0]}. Each
 0, first bin of the entry) writes P, and every later update writes
 sat32(sum + P). The additions follow the order of the sequencer (frame, pass,
 bin), which matters only when a sum saturates. A saturation sets the record's
-SATURATED flag. Entries that a record never writes keep old contents and are
+SATURATED flag. Only the accumulator's additions set it. The sat32 of a
+product (only at s = 0, with both parts at -32,768) does not. Entries that a record never writes keep old contents and are
 never read.
 
 The update of a part is a read at one edge, a 32-bit add and a masked write at
@@ -254,7 +261,8 @@ ILL            det <= 0, or det x 2^m < A x C, or abs(N2) >= det, or
                abs(N3) >= det
 ============== ==========================================================
 
-m is CTRL.COND_M (0 to 15). det is never negative, and det > 0 is needed as
+Every flag is evaluated on its own, so a record with no entries also has ILL
+set (det = 0). m is CTRL.COND_M (0 to 15). det is never negative, and det > 0 is needed as
 well, because a quiet input gives A = B = C = D = E = 0 and 0 >= 0 would
 otherwise pass with a division of 0 by 0. The last two conditions keep the
 quotients inside the 18-bit coefficient format. ENTRY_OVERFLOW is reported
@@ -530,9 +538,10 @@ Sequencer to multiplier to accumulator. An update bundle {``upd_valid``,
 ``upd_pass[2:0]``, ``upd_entry[6:0]``, ``upd_first``, ``upd_record_end``,
 ``upd_seq[3:0]``, ``upd_count[7:0]``, ``upd_overflow``} leaves the sequencer
 aligned with the spectrum data of its bin. ``upd_first`` marks the first
-update of a part in a record. ``upd_record_end`` is raised once, after the
-last update of frame 6, possibly with ``upd_valid`` low, and carries the
-record's entry count and overflow flag. The multiplier delays the bundle by
+update of a part in a record. ``upd_record_end`` is raised once, in the cycle
+after the last bin of pass 4 of frame 6, with ``upd_valid`` low, and carries
+the record's entry count and overflow flag. ``upd_shift[3:0]`` carries the
+record's XSHIFT. The multiplier delays the bundle by
 its own latency and adds ``prod_re[31:0]`` and ``prod_im[31:0]``.
 
 Accumulator to solver. ``rec_ready`` pulses when a bank is complete, with
