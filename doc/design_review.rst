@@ -56,9 +56,9 @@ id   failing case                                     severity fix              
 S1   Worst-case scaling for 1,792 folded products     serious  The product shift is the register XSHIFT, common to   bench saturation (second
      rounds the residual cross-spectra of a -12 dBFS           the five products. Overflow is caught by the          part)
      input to zero, so D = E = 0 and c never moves.            saturation flag.
-S2   A quiet input gives A = B = C = D = E = 0, which serious  The conditioning test also needs det > 0.             bench ill (quiet input)
-     passes det x 2^m >= A x C, and the solver
-     divides 0 by 0.
+S2   A quiet input gives A = B = C = D = E = 0,       serious  The conditioning test also needs det > 0.             bench ill (quiet input)
+     which passes det x 2^m >= A x C, and the
+     solver divides 0 by 0.
 S3   A new map applies to a record captured under the serious  COMMIT copies the map, FOLD and XSHIFT together and   bench commit
      old band plan, and a copy between the eight map           rejects every record that began before it.
      writes mixes two maps.

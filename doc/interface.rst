@@ -1,6 +1,6 @@
-===============================
+================================
 Madrona-NLC: ports and registers
-===============================
+================================
 
 This is what the chip sees of ``nlc``. The arithmetic behind the registers is
 in the plan. Every figure here is the one that the testbench checks.

@@ -74,7 +74,7 @@ rounded to the nearest integer, ties to even. sat16 clamps to -32,768 ...
 32,767.
 
 ===== ===================================== ==================================
-value before the window                    note
+value before the window                     note
 ===== ===================================== ==================================
 r0    4 x                                   exact, the sample at 16-bit scale
 b2_0  sat16(rne(x^2 / 2^11))                only x = -8,192 saturates
@@ -139,20 +139,30 @@ and 3 one fakeram_256x64 each, and stage 4 a fakeram7_128x64. Stages 5 to 9
 (48, 24, 12, 6 and 3 values) are flip-flops. Registers inside a feedback loop
 are taken out of the SRAM depth, so each loop keeps its exact delay.
 
-Noise floor. Rounding adds noise in every bin. The reference model measures
-it with the window at all ones and a zero input replaced by a full-scale
-random input whose exact transform is known; the model's test
-(``model/test_model.py``) holds the FFT's own error to the figure below. The
-converter's own noise, for a 14-bit converter with 63 dB SNR at full scale,
-is given beside it in the same units (LSB^2 of the 16-bit output, per bin,
-per part, rectangular window).
+Noise floor. Each stage rounds its results, so the transform adds a small
+noise to every bin. ``test_fft_noise_floor`` in ``model/test_model.py``
+measures it on 256 frames of uniform random values over the whole 16-bit range,
+fed to the transform without a window (w[n] = 65535 passes every value
+unchanged). The error against the exact transform, scaled by 1/512, is squared
+and averaged over bins 0 to 255 and over both parts, and the test fails if it
+exceeds 0.245. The same test repeats the measurement with the input divided by
+10 and prints both figures. For comparison, a 14-bit converter with 63 dB SNR
+has 269 LSB^2 of noise at 16-bit scale against 2^29 for a full-scale sine. The
+transform spreads it evenly over the 512 bins, which gives 0.53 LSB^2 in a
+bin, half of it in each part.
 
-=========================================== ==================
-quantity                                    LSB^2 per part
-=========================================== ==================
-FFT rounding error, mean over bins          see model report
-converter noise in one bin                  0.52
-=========================================== ==================
+=========================================== ==========================
+quantity                                    LSB^2 per part of a bin
+=========================================== ==========================
+FFT rounding error, full-scale input        0.239
+FFT rounding error, input at -20 dB         0.234
+converter noise, 14 bits at 63 dB SNR       0.263
+=========================================== ==========================
+
+The rounding error hardly depends on the input level, because it comes from
+rounding the stage results and not from the quantised twiddle factors. Added
+to the converter's noise, it raises the noise floor of the r spectrum by about
+2.8 dB.
 
 Spectrum banks
 --------------
@@ -171,7 +181,8 @@ selected bin is one entry. With FOLD set, a selected bin k starts a new entry
 when k = 0 or bin k-1 is not selected, and otherwise belongs to the entry of
 bin k-1. Entries are numbered from 0 in ascending bin order. At most 128
 entries exist. Selected bins of entry 128 and beyond are skipped, and the
-record gets the ENTRY_OVERFLOW flag.
+record gets the ENTRY_OVERFLOW flag. With FOLD set a map has at most 128 runs,
+so ENTRY_OVERFLOW arises only with FOLD clear.
 
 The sequencer copies the active map, FOLD and XSHIFT into shadow registers
 when it starts frame 0 of a record, and every frame of that record uses the
@@ -262,9 +273,12 @@ ILL            det <= 0, or det x 2^m < A x C, or abs(N2) >= det, or
 ============== ==========================================================
 
 Every flag is evaluated on its own, so a record with no entries also has ILL
-set (det = 0). m is CTRL.COND_M (0 to 15). det is never negative, and det > 0 is needed as
-well, because a quiet input gives A = B = C = D = E = 0 and 0 >= 0 would
-otherwise pass with a division of 0 by 0. The last two conditions keep the
+set (det = 0). m is CTRL.COND_M (0 to 15). det can be negative, because each product is rounded before it is summed
+(one bin with b2 = 3 and b3 = 5 at XSHIFT 2 gives A = 2, C = 6, B = 4 and
+det = -4), so the solver keeps det as a signed value. A quiet input gives
+A = B = C = D = E = 0 and det = 0, which would pass det x 2^m >= A x C and
+divide 0 by 0. The abs(N2) >= det test rejects both cases, and det <= 0 is
+listed as well to make the rule plain. The last two conditions keep the
 quotients inside the 18-bit coefficient format. ENTRY_OVERFLOW is reported
 but does not reject a record.
 
