@@ -63,7 +63,8 @@ S3   A new map applies to a record captured under the serious  COMMIT copies the
      old band plan, and a copy between the eight map           rejects every record that began before it.
      writes mixes two maps.
 S4   While coef_ready is low, dropped results still   serious  A dropped result leaves c2 and c3 unchanged.          bench stall
-     move c, which reaches 100,000 after a long stall.
+     move c, which reaches 100,000 after a long
+     stall.
 S5   With both buffers full, a low adc_ready makes    serious  adc_ready is high whenever the core is out of reset,  bench resets and axi
      the source hold a stale beat, which starts the            and beats are discarded while no buffer is free.      (adc_ready level); bench
      next record without a gap.                                                                                      workload
