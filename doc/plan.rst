@@ -126,15 +126,19 @@ C, S                 round(32,767 cos(2 pi e / Q)), round(32,767 sin(2 pi e / Q)
                      ties away from zero
 ==================== ===========================================================
 
-Every C and S is an entry of one quarter-wave table, cos(2 pi i / 512) for
+Quarter turns (C = 0, S = 32,767) are not an exact -j, so a part above 16,384
+in magnitude moves one step toward zero there. Every C and S is an entry of
+one quarter-wave table, cos(2 pi i / 512) for
 i = 0 to 128, because W_128, W_32 and W_8 are powers of W_512 and the
 rounding is symmetric. Each stage halves the signal, so the transform scales
 by 1/512 and its output stays at 16 bits.
 
 The delay lines of stages 1 to 4 (768, 384, 192 and 96 values) are in
 single-port SRAM. Each 64-bit word holds two 32-bit values and each macro
-alternates a read cycle with a write cycle, so a line of D values needs D/2
-words. Stage 1 uses a fakeram_256x64 followed by a fakeram7_128x64, stages 2
+alternates a read cycle with a write cycle. Five registers sit in each SRAM
+loop, so the lines of stages 1 to 4 use 382, 190, 94 and 46 words. Stage 1
+puts words 0 to 255 in the fakeram_256x64 and the rest in the
+fakeram7_128x64. Stage 1 uses a fakeram_256x64 followed by a fakeram7_128x64, stages 2
 and 3 one fakeram_256x64 each, and stage 4 a fakeram7_128x64. Stages 5 to 9
 (48, 24, 12, 6 and 3 values) are flip-flops. Registers inside a feedback loop
 are taken out of the SRAM depth, so each loop keeps its exact delay.
@@ -541,7 +545,10 @@ valid frame still in the FFT) is high, and during reset.
 FFT to spectrum. For every output value of a valid frame whose bin is below
 256, ``fft_out_valid`` is high with ``fft_out_stream[1:0]`` (0 r, 1 b2, 2 b3),
 ``fft_out_bin[7:0]``, ``fft_out_re``, ``fft_out_im`` and ``fft_out_tag[7:0]``.
-``fft_out_done`` pulses once after the last value of each valid frame.
+``fft_out_done`` is high for one cycle, in the cycle after the frame's last
+``fft_out_valid``. The first value of a frame leaves 1,551 cycles after its
+slot 0. ``fft_busy`` rises in the cycle after a valid slot 0 and falls with
+``fft_out_done``.
 
 Spectrum to sequencer. ``frame_ready`` pulses with ``frame_tag[6:0]`` = {seq,
 frame} when a bank holds a complete frame. The sequencer reads with
