@@ -424,7 +424,9 @@ Floorplan
 The outline is a 1.6:1 rectangle whose area puts the placed standard cells
 and the 22 macros at 53% of the core. It is computed from the measured
 synthesis area (``flow/floorplan.py``) and fixed at RTL freeze. The estimate
-of 8,000 um^2 of cells and 12,450 um^2 of macros gives about 248.5 x 155.3 um.
+of 8,000 um^2 of cells and 12,450 um^2 of macros gave about 248.5 x 155.3 um.
+The die is the 1.6:1 rectangle, and the core sits 0.54 um inside it on every
+side, because the power grid gets no vias on rails that lie on the die edge.
 
 =================== ================================================================
 region              contents
@@ -446,7 +448,8 @@ All fakeram pins lie on one vertical edge on M4, so every macro is placed R0
 or MY with its pin edge facing logic. Macros sit flush with the core edge, so
 no short rows are left beside them. Signals route on M1 to M7. The grid has
 M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins,
-and M8 and M9 straps fed from the block's M9 pins. The static drop limit is
+M7 straps that join M6 to M8 because both run east-west, and M8 and M9 straps
+fed from the block's M9 pins. The static drop limit is
 2.5% per rail, with 1.6 mW for each 256x128 or 256x64 macro, 1.1 mW for each
 128x64 of either kind and 0.8 mW for the 256x32.
 

@@ -1,0 +1,9 @@
+# Flow settings that miss the floorplan targets
+
+PNR_UTILIZATION = 0.60
+PNR_ASPECT = 1.6
+PNR_KEEPOUT = 30 24
+PIN_LAYERS = M4 M8
+SIGNAL_LAYERS = M2-M9
+CLOCK_LAYERS = M4-M7
+PNR_SCAN_CHAINS = 16
