@@ -235,7 +235,11 @@ the next edge. Consecutive updates of one word (the bins of a folded entry)
 would read the old sum, so the sum being written is forwarded to the next
 update when entry, word and half all match. Matching on the address alone
 would leak the last sum of one pass into the first update of the next when a
-record has one entry.
+record has one entry. Each bank has its own operand select, adder pair and
+forward register, so an update never leaves its row of macros. The
+saturation flag is registered beside each bank and counted one cycle after
+its update, which is still inside its record because the record end comes
+with no product.
 
 The banks swap after the last update of frame 6. The solver gets the
 finished bank with its entry count, its sequence number and its flags.

@@ -1,8 +1,9 @@
 // Accumulator banks 0 and 1, four register files each, one word per entry.
 // An update reads its word at one edge, adds the product with saturation and
-// writes the masked result at the next edge. The sum being written is
-// forwarded to the next update when entry, word and half all match. After
-// the record end the banks swap and the finished bank is read by the solver.
+// writes the masked result at the next edge. Each bank has its own operand
+// select, adders and forward register, so the one-cycle loop stays beside
+// its own row of macros. After the record end the banks swap and the
+// finished bank is read by the solver.
 module nlc_accum (
   input  logic        clk,
   input  logic        rst,
@@ -76,77 +77,12 @@ module nlc_accum (
     update_overflow <= prod_overflow;
   end
 
-  // Operand select
-  // Every select of the old sum is registered, so the path from the register
-  // file is only an AND-OR, the add and the saturation. A first update adds
-  // to zero instead of bypassing the adder.
-  logic        forward_next;
-  logic [7:0]  memory_select;
-  logic        forward_select;
-  logic [31:0] forward_high;
-  logic [31:0] forward_low;
-
+  // Forwarding
   // The pass stands for word and half together. Matching the address alone
   // would hand the last sum of one pass to the first update of the next.
+  logic forward_next;
+
   assign forward_next = update_valid & (update_pass == prod_pass) & (update_entry == prod_entry);
-
-  always_ff @(posedge clk) begin
-    forward_select <= forward_next & ~prod_first;
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int word = 0; word < 4; word++) begin
-        memory_select[4*bank+word] <= ~forward_next & ~prod_first & (update_bank == 1'(bank)) & (prod_word == 2'(word));
-      end
-    end
-  end
-
-  // Add and saturate
-  logic [63:0]        rdata [2][4];
-  logic [63:0]        old_word;
-  logic signed [31:0] old_high;
-  logic signed [31:0] old_low;
-  logic signed [32:0] total_high;
-  logic signed [32:0] total_low;
-  logic               saturated_high;
-  logic               saturated_low;
-  logic [31:0]        new_high;
-  logic [31:0]        new_low;
-  logic               saturation;
-
-  always_comb begin
-    old_word = forward_select ? {forward_high, forward_low} : '0;
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int word = 0; word < 4; word++) begin
-        old_word = old_word | (memory_select[4*bank+word] ? rdata[bank][word] : '0);
-      end
-    end
-  end
-
-  assign old_high = old_word[63:32];
-  assign old_low = old_word[31:0];
-  assign total_high = 33'(old_high) + 33'($signed(update_high));
-  assign total_low = 33'(old_low) + 33'($signed(update_low));
-  assign saturated_high = (total_high[32] != total_high[31]);
-  assign saturated_low = (total_low[32] != total_low[31]);
-
-  always_comb begin
-    if (saturated_high) begin
-      new_high = total_high[32] ? 32'h8000_0000 : 32'h7fff_ffff;
-    end else begin
-      new_high = total_high[31:0];
-    end
-    if (saturated_low) begin
-      new_low = total_low[32] ? 32'h8000_0000 : 32'h7fff_ffff;
-    end else begin
-      new_low = total_low[31:0];
-    end
-  end
-
-  assign saturation = update_valid & ((saturated_high & (update_pass != 3'd1)) | (saturated_low & (update_pass != 3'd0)));
-
-  always_ff @(posedge clk) begin
-    forward_high <= new_high;
-    forward_low <= new_low;
-  end
 
   // Write mask
   // Registered, because each half drives 256 macro pins
@@ -162,7 +98,11 @@ module nlc_accum (
   assign update_mask = {{32{mask_high}}, {32{mask_low}}};
 
   // Record end and bank swap
-  logic sticky_saturated;
+  logic [1:0] saturation_seen;
+  logic       saturation;
+  logic       sticky_saturated;
+
+  assign saturation = |saturation_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,6 +150,8 @@ module nlc_accum (
   end
 
   // Banks
+  logic [63:0] rdata [2][4];
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic updating;
     logic solving;
@@ -226,6 +168,79 @@ module nlc_accum (
       .test_enable (scan_en),
       .gclk        (gclk)
     );
+
+    // Operand select
+    // Every select of the old sum is registered, so the path from the
+    // register file is only an AND-OR of this bank's words, the add and the
+    // saturation. A first update adds to zero instead of bypassing the adder.
+    // The bank cannot swap between an update and the next one, because the
+    // record end comes with no product.
+    logic [3:0]  memory_select;
+    logic        forward_select;
+    logic [31:0] forward_high;
+    logic [31:0] forward_low;
+
+    always_ff @(posedge clk) begin
+      forward_select <= updating & forward_next & ~prod_first;
+      for (int word = 0; word < 4; word++) begin
+        memory_select[word] <= updating & ~forward_next & ~prod_first & (prod_word == 2'(word));
+      end
+    end
+
+    // Add and saturate
+    logic [63:0]        old_word;
+    logic signed [31:0] old_high;
+    logic signed [31:0] old_low;
+    logic signed [32:0] total_high;
+    logic signed [32:0] total_low;
+    logic               saturated_high;
+    logic               saturated_low;
+    logic [31:0]        new_high;
+    logic [31:0]        new_low;
+
+    always_comb begin
+      old_word = forward_select ? {forward_high, forward_low} : '0;
+      for (int word = 0; word < 4; word++) begin
+        old_word = old_word | (memory_select[word] ? rdata[bank][word] : '0);
+      end
+    end
+
+    assign old_high = old_word[63:32];
+    assign old_low = old_word[31:0];
+    assign total_high = 33'(old_high) + 33'($signed(update_high));
+    assign total_low = 33'(old_low) + 33'($signed(update_low));
+    assign saturated_high = (total_high[32] != total_high[31]);
+    assign saturated_low = (total_low[32] != total_low[31]);
+
+    always_comb begin
+      if (saturated_high) begin
+        new_high = total_high[32] ? 32'h8000_0000 : 32'h7fff_ffff;
+      end else begin
+        new_high = total_high[31:0];
+      end
+      if (saturated_low) begin
+        new_low = total_low[32] ? 32'h8000_0000 : 32'h7fff_ffff;
+      end else begin
+        new_low = total_low[31:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      forward_high <= new_high;
+      forward_low <= new_low;
+    end
+
+    // Saturation flag
+    // Registered beside the bank, so it is counted a cycle after its update.
+    // The record end comes at least a cycle after the last update, so the
+    // flag still lands in its own record.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        saturation_seen[bank] <= 1'b0;
+      end else begin
+        saturation_seen[bank] <= updating & update_valid & ((saturated_high & (update_pass != 3'd1)) | (saturated_low & (update_pass != 3'd0)));
+      end
+    end
 
     for (genvar word = 0; word < 4; word++) begin : g_word
       logic       read_update;

@@ -64,6 +64,34 @@ sees every bank's read reach every bank's write.
 the top level) fails by 49.5 ps on the same read and add, with the
 saturation test and the sticky OR behind it.
 
+Per-bank update datapath
+========================
+
+Each accumulator bank then got its own operand select, adder pair, forward
+register and saturation flag, so the update stays beside its row. The same
+flow placed and timed the full design again (``make timing`` with the build
+folder moved aside, at the RTL of the commit that follows e729f6d).
+
+============================ ============== ==============
+figure                       shared adder   per-bank adder
+============================ ============== ==============
+standard cells               69,342         70,035
+standard-cell area           9,049.1 um2    9,125.1 um2
+func setup WNS               -109.3 ps      -40.9 ps
+func setup TNS               -42,375 ps     -4,703.5 ps
+failing endpoints, u_accum   544            223
+============================ ============== ==============
+
+The worst path now reads and writes bank 1 (``g_word[3]`` rdata_out[6] to
+wdata_in[8]): clock to output 240 ps, operand select about 120 ps, the add
+about 380 ps and the saturation fanout with the write data buffering about
+135 ps. ABC maps against one 600 ps target and does not see the register
+files' 240 ps clock to output, so this adder comes out deeper than it needs
+to be. 27 endpoints inside ``u_solver`` (-19.3 ps) are new, and a unit trial
+moved between -21.3 and +5.2 ps across netlists that differ only in statement
+order, so the last 40 ps are mapping noise as much as structure. Repair and
+the early SRAM clocks of the skew schedule come next, in the clock tree stage.
+
 Not checked
 ===========
 
