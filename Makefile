@@ -76,9 +76,9 @@ test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci: test bench ci-flow
+ci: test bench fourstate ci-flow
 
 # Sign-off of the routed block with the project's own checks
 signoff: post fourstate scan-shift

@@ -81,7 +81,8 @@ Registers
 
 Addresses are byte offsets. Reset values are those after rst_cfg_n, except
 where a register lives in the core domain (marked core), which rst_core_n
-resets.
+resets. Registers and fields without a stated reset value reset to 0. Unused
+bits read as 0 and ignore writes. A read of COMMIT commits nothing.
 
 ========= ============== ====== ==========================================================
 offset    name           access contents
@@ -97,8 +98,8 @@ offset    name           access contents
 0x01C     DROP_COUNT     RO     core; results dropped at a busy port, 16 bits, saturates
 0x020     COEF2          RO     core; c2, sign-extended to 32 bits
 0x024     COEF3          RO     core; c3, sign-extended to 32 bits
-0x028     ERR2           RO     core; e2 of the last record that no flag rejected (also
-                                when its result was dropped), sign-extended
+0x028     ERR2           RO     core; e2 of the last record that passed every test,
+                                loaded or dropped at the port, sign-extended
 0x02C     ERR3           RO     core; e3 of that record, sign-extended
 0x030     REC_START      RO     core; beats accepted since the core reset before the last
                                 solved record's first beat, 24 bits, wrapping
@@ -163,10 +164,13 @@ Interrupts
 ----------
 
 UPDATE is set when a result is loaded into the coefficient port, REJECT when a
-solved record gives no update, DROP when a result is dropped, and ABORT when a
-fill is aborted. A write of 1 clears a bit. If an event and the clearing write
-fall in the same clk_cfg cycle, the bit stays set. irq is the OR of the
-enabled bits, from a register.
+solved record is rejected (ZERO, SATURATED, ILL or STALE), DROP when a result
+that passed is dropped at a busy port, and ABORT when a fill is aborted. Every
+record that leaves the solver sets exactly one of UPDATE, REJECT and DROP. A
+write of 1 clears a bit. A clearing write acts at the clk_cfg edge that takes
+its address and data, and if an event sets the bit at that edge, the bit stays
+set. irq is the OR of the enabled bits, from a register, and changes at the
+same edge as the bits.
 
 Where requests meet
 ===================
@@ -195,5 +199,7 @@ rst_core_n during a window access           an access that the core has not perf
                                             no effect; one that it has performed completes
                                             with OKAY
 rst_cfg_n during an AXI access              the access is abandoned without a response
+rst_cfg_n during a window write             abandoned without a response; the word may or
+                                            may not be written
 rst_cfg_n while records are in flight       counts as a COMMIT; they end as STALE
 =========================================== ===================================================

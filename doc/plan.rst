@@ -56,7 +56,8 @@ buffer. A record with a gap would splice two stretches of time.
 
 Each record gets a 4-bit sequence number when its 256th beat is accepted,
 counted from 0 after reset, so aborted fills use no number. The capture unit
-also counts accepted beats (24 bits, from 0 after reset, wrapping) and keeps
+also counts every accepted beat, including those discarded while no buffer is
+free or CTRL.ENABLE is clear (24 bits, from 0 after reset, wrapping), and keeps
 the count at each record's first beat as the record's start stamp, which the
 solver reports in REC_START. A fill in progress when a COMMIT takes effect is
 restarted at the next beat, without counting an abort, so every record began
@@ -281,7 +282,8 @@ ILL            det <= 0, or det x 2^m < A x C, or abs(N2) >= det, or
 ============== ==========================================================
 
 Every flag is evaluated on its own, so a record with no entries also has ILL
-set (det = 0). m is CTRL.COND_M (0 to 15). det can be negative, because each product is rounded before it is summed
+set (det = 0). A STALE record still reports the entry count, totals and other
+flags of the map that the sequencer used. m is CTRL.COND_M (0 to 15). det can be negative, because each product is rounded before it is summed
 (one bin with b2 = 3 and b3 = 5 at XSHIFT 2 gives A = 2, C = 6, B = 4 and
 det = -4), so the solver keeps det as a signed value. A quiet input gives
 A = B = C = D = E = 0 and det = 0, which would pass det x 2^m >= A x C and
@@ -311,7 +313,11 @@ applies x_out = x_in - rne((c2 b2_0(x_in) + c3 b3_0(x_in)) / 2^19), with
 b2_0 and b3_0 as in the basis table. The error of a coefficient then appears
 in the residual as r = (k - c) b / 2^17 at 16-bit scale, so e = k - c in the
 coefficient's units, and the loop moves c toward k by a fraction 2^-k each
-step.
+step. This holds to first order only. The converter's second-order error also
+enters the basis, so the estimate carries a bias of order k^2 / 2^17 and the
+loop settles near k rather than at it. In the reference model, with noise at
+-12 dBFS, k2 = 4,000 and k3 = -3,000, k - c settles at -580 and +300.
+Clipping near full scale adds a third-order bias.
 
 An update reaches the corrector three records after its own record began.
 While record N is read, record N+1 waits in the other buffer, and record N+2
