@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at SS (0.63 V, 100 C)
+in func mode unless the row says otherwise. Figures before the clock tree use
+ideal clocks and wires estimated from the placement, and every figure rests on
+the typical-only SRAM views, so all of them are estimates.
+
+=========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
+run         commit  stage reached    WNS       TNS         hold WNS  overflow   DRC   std-cell area    record
+=========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
+synth-1     e670e77 synthesis                                                         9,049.1 um2      synth.rst
+place-1     e670e77 detailed place   -109.3 ps -42,375 ps  -7.4 ps   0 (trial)        9,049.1 um2      pnr.rst, timing_place.rst
+place-2     2676197 detailed place   -40.9 ps  -4,703.5 ps -7.4 ps                    9,125.1 um2      timing_place.rst
+=========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
+
+place-1 has the accumulator's shared update datapath, and place-2 one for each
+bank. place-2 was repeated by CI from a clean clone of 5e37802 with the same
+figures (shift mode +824.7 ps setup). Hold before the tree only shows the
+ports that will need hold buffers. The overflow of place-1 comes from a trial
+global route of its placed database.
