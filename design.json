@@ -5,7 +5,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "clk_cfg", "period_ns": 1.818, "target_ns": 1.818},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
@@ -27,7 +27,8 @@
       "+test=stall",
       "+test=resets",
       "+test=axi",
-      "+test=commit"
+      "+test=commit",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -420,7 +420,9 @@ shift     constraints/shift.sdc test_mode = 1                clk_scan through bo
 ========= ===================== ============================ =======================
 
 ``nlc_clock_mux`` at each functional clock root selects clk_scan when
-test_mode is high. scan_en stays free in shift mode, with an input delay
+test_mode is high. With test_mode high and scan_en low, both domains run their
+functional logic on clk_scan, and the reset synchronisers are clocked by it as
+well, so a reset pin takes effect only on clk_scan edges. scan_en stays free in shift mode, with an input delay
 against clk_scan, because OpenSTA passes no rising edge through an ICG whose
 test enable is held at 1. Scan is muxed-D with 16 chains, stitched by
 placement after global placement. A chain stays inside one functional clock

@@ -56,7 +56,7 @@ abc {*}$lib_args {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $constraint_file -
 opt_clean -purge
 
 # Ties and feedthrough buffers
-splitnets -ports
+splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge

@@ -41,6 +41,8 @@ module nlc_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int ERROR_LIMIT = 10;
+  localparam real SCAN_HALF_NS = 5.0;
+  localparam real LOOSE_HALF_NS = 1.7;
 
   // Ports
   logic         clk_core;
@@ -135,6 +137,8 @@ module nlc_tb;
   bit     armed;
   int     axi_stall;
   int     aborts_sent;
+  bit     clocks_stopped;
+  bit     scan_clock_on;
 
   // Arithmetic of the plan
 
@@ -238,6 +242,10 @@ module nlc_tb;
     sample_ns = ((period_ps - high_ps) / 2) / 1000.0;
     forever begin
       #(low_ns);
+      if (clocks_stopped) begin
+        wait (!clocks_stopped);
+        #(low_ns);
+      end
       clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
       core_cycle++;
@@ -253,19 +261,40 @@ module nlc_tb;
     end
   end
 
+  // 100 MHz on a fixed grid, so a pause never shortens a cycle
+  initial begin
+    forever begin
+      #(SCAN_HALF_NS);
+      clk_scan = scan_clock_on;
+      #(SCAN_HALF_NS);
+      clk_scan = 1'b0;
+    end
+  end
+
   task automatic core_wait(input int cycles);
     repeat (cycles) begin
       @(negedge clk_core);
     end
   endtask
 
-  // one clk_cfg cycle on: the clk_core falling edge before the next clk_cfg rising edge
+  // one clk_cfg cycle on: the clk_core falling edge before the next clk_cfg rising edge,
+  // or the next clk_scan falling edge in test mode, where clk_scan clocks the registers
   task automatic cfg_wait(input int cycles = 1);
     repeat (cycles) begin
-      @(negedge clk_core);
-      while (clk_cfg) begin
+      if (test_mode) begin
+        @(negedge clk_scan);
+      end else begin
         @(negedge clk_core);
+        while (clk_cfg) begin
+          @(negedge clk_core);
+        end
       end
+    end
+  endtask
+
+  task automatic scan_wait(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_scan);
     end
   endtask
 
@@ -2020,6 +2049,119 @@ module nlc_tb;
     $display("long segment from beat %0d, restart at %0d", long_start, info.stamp);
   endtask
 
+  // Test mode
+
+  // The functional clocks stop low, so the switch itself makes no edge on either clock root. They are
+  // then held high, so a root that still passed them would stand still. The port monitors count
+  // clk_core edges against the reset pins, so we disarm them until functional mode is back.
+  task automatic enter_test_mode();
+    cfg_wait();
+    clocks_stopped = 1'b1;
+    armed = 1'b0;
+    test_mode = 1'b1;
+    clk_core = 1'b1;
+    clk_cfg = 1'b1;
+    scan_clock_on = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    scan_wait(1);
+    scan_clock_on = 1'b0;
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    test_mode = 1'b0;
+    clocks_stopped = 1'b0;
+  endtask
+
+  // Functional clocks at an unrelated rate while clk_scan stands still; nothing may move
+  task automatic loose_clocks(input int cycles);
+    bit fell;
+    fell = 1'b0;
+    repeat (cycles) begin
+      #(LOOSE_HALF_NS);
+      clk_core = 1'b0;
+      #(LOOSE_HALF_NS);
+      fell = fell || !adc_ready;
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+    end
+    clk_cfg = 1'b1;
+    check(!fell, "adc_ready fell on the functional clocks in test mode");
+  endtask
+
+  task automatic run_test_mode();
+    record_t info;
+
+    // the closing record reuses block 3 of the resets vectors
+    load_case("resets");
+    reg_write(CTRL, 32'h0000_5300);
+    enter_test_mode();
+
+    // registers on clk_scan
+    reg_expect(CTRL, 32'h0000_5300, "CTRL written before test mode");
+    reg_write(CTRL, 32'h0000_B7A2);
+    reg_write(MAP_BASE, 32'hC3A5_0F96);
+    reg_write(MAP_BASE + 12'h14, 32'h0000_8001);
+    reg_write(IRQ_ENABLE, 32'h5);
+    reg_expect(CTRL, 32'h0000_B7A2, "CTRL written on clk_scan");
+    reg_expect(MAP_BASE, 32'hC3A5_0F96, "MAP0 written on clk_scan");
+    reg_expect(MAP_BASE + 12'h14, 32'h0000_8001, "MAP5 written on clk_scan");
+    reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE written on clk_scan");
+    check(adc_ready, "adc_ready low on entering test mode");
+    check(scan_out == 16'h0, "scan_out not low with scan_en low in test mode");
+
+    // resets that only the functional clocks would carry in
+    scan_wait(1);
+    scan_clock_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    loose_clocks(2 * CORE_RESET_CYCLES);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    loose_clocks(2 * CORE_RESET_CYCLES);
+    scan_clock_on = 1'b1;
+    reg_expect(CTRL, 32'h0000_B7A2, "CTRL after a cfg reset clocked only by clk_cfg in test mode");
+    reg_expect(MAP_BASE, 32'hC3A5_0F96, "MAP0 after a cfg reset clocked only by clk_cfg in test mode");
+    check(adc_ready, "adc_ready low after a core reset clocked only by clk_core in test mode");
+
+    // core reset on clk_scan
+    scan_wait(1);
+    rst_core_n = 1'b0;
+    scan_wait(4);
+    #(sample_ns);
+    check(!adc_ready, "adc_ready high 4 clk_scan cycles into a core reset in test mode");
+    scan_wait(CORE_RESET_CYCLES - 4);
+    rst_core_n = 1'b1;
+    #(sample_ns);
+    check(!adc_ready, "adc_ready high at the end of a core reset in test mode");
+    scan_wait(1);
+    #(sample_ns);
+    check(!adc_ready, "adc_ready high one clk_scan cycle after rst_core_n rose in test mode");
+    scan_wait(3);
+    #(sample_ns);
+    check(adc_ready, "adc_ready low 4 clk_scan cycles after rst_core_n rose in test mode");
+
+    // cfg reset on clk_scan
+    scan_wait(1);
+    rst_cfg_n = 1'b0;
+    scan_wait(CFG_RESET_CYCLES);
+    rst_cfg_n = 1'b1;
+    check_reset_values(1'b0, 1'b1, "cfg reset on clk_scan");
+
+    // functional mode again, from both resets
+    leave_test_mode();
+    core_wait(8);
+    armed = 1'b1;
+    reset_pulse(1'b1, 1'b1, CORE_RESET_CYCLES);
+    note_reset(1'b1, 1'b1);
+    core_wait(8);
+    check_reset_values(1'b1, 1'b1, "reset after test mode");
+    setup(0, 4);
+    send_block(3);
+    check_next_record(info);
+    check(info.loaded && info.line == 768, "record after test mode");
+  endtask
+
   // Power-up and run selection
 
   initial begin
@@ -2040,6 +2182,8 @@ module nlc_tb;
     scan_en = 1'b0;
     scan_in = '0;
     clk_scan = 1'b0;
+    clocks_stopped = 1'b0;
+    scan_clock_on = 1'b0;
     source_queue.delete();
     segment_active = 1'b0;
     segment_index = 0;
@@ -2107,6 +2251,7 @@ module nlc_tb;
       "resets": run_resets();
       "axi": run_axi();
       "commit": run_commit();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
