@@ -17,7 +17,7 @@ the clock tree, routing and the whole sign-off run are the next work.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | `make bench`, 5e37802 | met |
+| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | `make bench`, e160f18 | met |
 | setup at SS, func | WNS >= 0 at 909 ps | -40.9 ps at placement, ideal clocks | place-2, 2676197 | open |
 | setup at SS, shift | WNS >= 0 at 10 ns | +824.7 ps at placement | place-2, 2676197 | met before the tree |
 | hold at SS and FF, both modes | WNS >= 0 | not measured after a tree | | open |
@@ -40,9 +40,10 @@ figure rests on the typical-only SRAM views and is an estimate.
 | check | result | where |
 |---|---|---|
 | reference model tests | 31 passed | `model/test_model.py` |
-| top-level testbench, 11 runs | all pass, 4.8 s of simulation | `tb/nlc_tb.sv`, `signoff --only bench` |
+| top-level testbench, 12 runs | all pass, 5.7 s of simulation | `tb/nlc_tb.sv`, `signoff --only bench` |
+| gate-level simulation of the synthesized netlist | all 12 runs pass from random and all-ones starts | sign-off `gatesim` (routed netlist not yet) |
 | coverage | passes (90% of lines and branches) | sign-off `coverage` |
-| mutants | 28 of 30, and 17 of 20 in control logic | sign-off `mutants` |
+| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants` |
 | four-state reset simulation | no control output unknown after reset | `make fourstate` |
 | scan shift through all 16 chains | pass on the placed netlist | `make scan-shift` |
 | floorplan and scan targets | pass | `make check_floorplan` |
@@ -53,7 +54,6 @@ output: the imaginary half of FFT stage 1's second delay-line word, which the
 real input keeps at zero (written and never read back); bit 4 of the solver's
 conditioning shift count, which COND_M <= 15 never reaches; and two extra
 register-file read enables in accumulator bank 1 whose data is never selected.
-The clock-mux select survivor is a shift-mode path.
 
 ## Building
 
