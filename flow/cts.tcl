@@ -15,8 +15,6 @@ foreach library [concat $ss_libs $ff_libs] {
 read_db $::env(CTS_INPUT)
 set block [ord::get_db_block]
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
@@ -39,11 +37,14 @@ proc center {inst} {
 if {$step eq "tree"} {
 
   # The tree is built and scheduled on the SS scene. The FF scene is there
-  # from the start, because the estimator sizes its tables by the scenes.
+  # from the start, and wire RC follows both, because the estimator sizes
+  # its tables by the scenes that exist when RC is set.
   set_mode func
   read_sdc $::env(SDC_func)
   define_scene ss_func -mode func -liberty $ss_libs
   define_scene ff_func -mode func -liberty $ff_libs
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
 
   # Clock muxes
   # The placer pulls each root mux to the east edge, where clk_scan enters,
@@ -487,6 +488,8 @@ if {$step eq "tree"} {
   define_scene ss_shift -mode shift -liberty $ss_libs
   define_scene ff_shift -mode shift -liberty $ff_libs
   read_sdc $::env(SDC_shift)
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set mode shift
   set results {}
 }

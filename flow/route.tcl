@@ -122,8 +122,6 @@ if {$step ne "detail"} {
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $report_dir/route_maze.log \
-    -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
     -drc_report_iter_step 10 \
     -verbose 1
   set violations 0
