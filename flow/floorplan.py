@@ -185,10 +185,12 @@ def on_grid(microns, grid, direction):
 
 def put(inst, x, edge, orientation, role):
     # Macros go on the site grid in x and on the M4 pitch in y, so that their
-    # pins meet the tracks. North macros round down and stay inside the core.
+    # pins meet the tracks. North macros round down and south macros round up,
+    # so both stay inside the core. A south macro left on the core edge had
+    # pins between M4 tracks, and detailed routing found no access (DRT-0255).
     macro_width, macro_height = size_of(inst)
     x = min(on_grid(x, SITE_WIDTH, +1), round(core_right - macro_width, 4))
-    y = on_grid(core_top - macro_height, M4_PITCH, -1) if edge == "north" else core_bottom
+    y = on_grid(core_top - macro_height, M4_PITCH, -1) if edge == "north" else on_grid(core_bottom, M4_PITCH, +1)
     placement.append((inst, x, y, orientation, role))
     return x + macro_width
 
