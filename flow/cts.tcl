@@ -96,18 +96,19 @@ if {$step eq "tree"} {
   }
 
   # Design rules
-  # The placed database comes without repair, and the scan enable alone drives
-  # every flop, so slew, capacitance and long wires are repaired here.
+  # With the muxes moved, clk_scan is a long signal wire in this mode, so
+  # slew, capacitance and long wires are repaired again.
   estimate_parasitics -placement
   repair_design -max_wire_length 120
   detailed_placement
   estimate_parasitics -placement
 
   # Macro clock pins
-  # The tree builder would put every SRAM on one macro tree of its own, well
-  # ahead of the flops. We take the macro clock pins off their nets, build the
-  # register trees, and hang each macro back on its own gated tree at the
-  # scheduled offset. A gate that drives only macros is moved as a whole.
+  # The tree builder balances the SRAMs' macro trees against the flops and
+  # slows both with their 25 fF pins. We take the macro clock pins off their
+  # nets, build the register trees, and hang each macro back on its own
+  # gated tree at the scheduled offset. A gate that drives only macros is
+  # moved as a whole.
   set schedule {}
   set channel [open $::env(SKEW_SCHEDULE)]
   gets $channel
@@ -338,9 +339,9 @@ if {$step eq "tree"} {
   }
 
   # Hang the macros
-  # Each hang point tries the latest nets of its tree that should still reach
-  # it ahead of the target, allowing for the wire, and keeps the first that
-  # does. LVT buffers beside the pin then take up the rest. The macro pins
+  # Each hang point tries the tree nets from the nearest one toward the root
+  # and keeps the first whose macro pins arrive ahead of the target. LVT
+  # buffers beside the pin then take up the rest. Only the macro pins can
   # measure the result, since a gate and a driver add their own delay.
   set tune_cell $::env(CTS_TUNE_BUF)
   set results {}

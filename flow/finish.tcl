@@ -7,6 +7,9 @@ file mkdir $report_dir
 set start [clock seconds]
 
 if {$step eq "fill"} {
+  foreach library [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+  }
   read_db $::env(FINISH_INPUT)
 
   # Fill
@@ -37,6 +40,9 @@ if {$step eq "fill"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(FINAL_SPEF)
+  if {![file exists $::env(FINAL_SPEF)]} {
+    error "extraction gave no parasitics, so the layout is not routed"
+  }
   puts "fill and extraction: [expr {[clock seconds] - $start}] s"
   exit
 }

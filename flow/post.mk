@@ -34,7 +34,8 @@ GRT_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_THREADS ?= 8
 
 # Fill
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Each Vt has its own implant, so every flavour in use needs its own fillers.
+FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 # Views
 VIEW_CORNERS = SS TT FF
@@ -47,7 +48,7 @@ POST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(REPORT_DIR) \
   SDC_func=$(SDC_func) SDC_shift=$(SDC_shift) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
-POST_INPUTS = flow/common.mk flow/post.mk $(SDC_func) $(SDC_shift) /opt/signoff/sdc.tcl inputs-changed
+POST_INPUTS = flow/common.mk $(SDC_func) $(SDC_shift) /opt/signoff/sdc.tcl inputs-changed
 
 .PHONY: cts grt route final gds views post
 

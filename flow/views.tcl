@@ -108,10 +108,17 @@ if {$::env(VIEW_STEP) eq "model"} {
   set worst 0.0
   foreach macro_pin [lsort -index 0 $macro_pins] {
     lassign $macro_pin name time
+    set found ""
     foreach row $rows {
-      lassign $row pattern offset reason
-      if {[string match $pattern $name]} break
+      if {[string match [lindex $row 0] $name]} {
+        set found $row
+        break
+      }
     }
+    if {$found eq ""} {
+      error "macro clock pin $name has no row in $::env(SKEW_SCHEDULE)"
+    }
+    lassign $found pattern offset reason
     set intended [expr {$mean + $offset}]
     set difference [expr {$time - $intended}]
     set worst [expr {max($worst, abs($difference))}]
