@@ -39,6 +39,7 @@ include flow/pnr.mk
 
 # Clock tree, routing, GDS and hand-off views
 include flow/post.mk
+include flow/targets.mk
 
 # Own simulations of reset and scan shift
 include flow/checks.mk
@@ -81,7 +82,7 @@ bench:
 ci: test bench fourstate ci-flow
 
 # Sign-off of the routed block with the project's own checks
-signoff: post fourstate scan-shift
+signoff: post fourstate scan-shift targets
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
