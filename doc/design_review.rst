@@ -41,8 +41,8 @@ R10  A one-cycle gap in adc_valid shifts every later  serious  A record is 256 c
      sample and splices two stretches of time.                 fill, which is counted.
 R11  The east region cannot hold both banks side by   serious  The east region starts at x = 140 um, and each bank   flow/floorplan.py; placement
      side.                                                     is one row on its edge.                               record in runs/
-R12  Hold buffers pass the 10% budget when the SRAM   serious  Every SRAM clock pin is scheduled about 60 ps early,  clock tree stage (not built
-     clocks are level with their launch flops.                 never late.                                           yet)
+R12  Hold buffers pass the 10% budget when the SRAM   serious  Every SRAM clock pin is scheduled about 60 ps early,  flow/cts.tcl and
+     clocks are level with their launch flops.                 never late.                                           scripts/clock_targets.tcl
 R13  A rounded 250 x 156 um outline starts at 52.4%.  minor    The outline is computed from the measured area at     scripts/check_floorplan.py
                                                                53%.
 ==== ================================================ ======== ===================================================== ===========================

@@ -10,22 +10,24 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 ![Placed nlc](runs/nlc_place.png)
 
-The design is **not signed off**. It is placed at full size with scan, and
-the clock tree, routing and the whole sign-off run are the next work.
+The design is **not signed off**. It is placed at full size with scan and
+taken through the clock tree and global routing. Detailed routing, the GDS
+and the whole sign-off run are the next work, and the clock tree misses its
+insertion, skew and schedule targets.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | `make bench`, e160f18 | met |
-| setup at SS, func | WNS >= 0 at 909 ps | -40.9 ps at placement, ideal clocks | place-2, 2676197 | open |
+| setup at SS, func | WNS >= 0 at 909 ps | -40.9 ps at placement, ideal clocks; -6.2 ps after the tree and global route | place-2, 2676197; post-1, e670e77 netlist | open |
 | setup at SS, shift | WNS >= 0 at 10 ns | +824.7 ps at placement | place-2, 2676197 | met before the tree |
-| hold at SS and FF, both modes | WNS >= 0 | not measured after a tree | | open |
-| clk_core insertion delay | <= 350 ps at flops without an offset | no tree yet | | open |
-| clock skew | <= 80 ps apart from scheduled offsets | no tree yet | | open |
-| skew schedule | routed latency within 15 ps of intended | no tree yet | | open |
-| hold buffers | < 10% of standard-cell area | no repair yet | | open |
-| SLVT share | <= 25% of cells | 0% (LVT only) at synthesis | synth-1, e670e77 | met so far |
+| hold at SS and FF, both modes | WNS >= 0 | +5.0 ps at FF in func, +5.0 ps in shift, after global route and repair | post-1, e670e77 netlist | met at global route, not routed |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 434 ps mean, 473 ps max at SS with global-route parasitics | post-1, `make targets` | missed |
+| clock skew | <= 80 ps apart from scheduled offsets | clk_core 87.3 ps at SS, 83.9 ps at FF; clk_cfg 25.5 ps | post-1, `make targets` | missed |
+| skew schedule | routed latency within 15 ps of intended | up to 51 ps early at SS, 54 ps at FF | post-1, `make targets` | missed |
+| hold buffers | < 10% of standard-cell area | 2.27% (3,199 cells) | post-1, `make targets` | met at global route |
+| SLVT share | <= 25% of cells | 0.76% | post-1, `make targets` | met at global route |
 | outline | 1.6:1 at 53% starting utilization | 1.6000, 53.00% | place-2, 2676197 | met |
 | keep-out | 30 x 24 um through M7, north centre | empty of cells and M1 to M7 shapes | place-2, 2676197 | met |
 | signal layers | M1 to M7, M8 and M9 power | set in the flow; not routed yet | | open |
@@ -48,6 +50,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 | scan shift through all 16 chains | pass on the placed netlist | `make scan-shift` |
 | floorplan and scan targets | pass | `make check_floorplan` |
 | early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early` |
+| clock, schedule, hold-buffer, Vt and utilization targets | see the table above | `make targets` |
 
 Mutant survivors that no test can reach, because they change nothing at any
 output: the imaginary half of FFT stage 1's second delay-line word, which the
