@@ -14,6 +14,7 @@ synth-1     e670e77 synthesis                                                   
 place-1     e670e77 detailed place   -109.3 ps -42,375 ps  -7.4 ps   0 (trial)        9,049.1 um2      pnr.rst, timing_place.rst
 place-2     2676197 detailed place   -40.9 ps  -4,703.5 ps -7.4 ps                    9,125.1 um2      timing_place.rst
 post-1      e670e77 global route     -6.2 ps   -13.7 ps    +5.0 ps   0          none  10,189.9 um2     post.rst
+post-2      26365fc global route     -4.7 ps   -52.3 ps    +5.0 ps   0          none  10,296.3 um2     post.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -23,4 +24,8 @@ ports that will need hold buffers. The overflow of place-1 comes from a trial
 global route of its placed database. post-1 took the placed database of
 place-1 through the clock tree and global route; its hold figure is the worst
 at FF after repair, and detailed routing stopped on the south macros' pins
-(DRT-0255), which the floorplan of b35f7f5 puts back on the M4 tracks.
+(DRT-0255), which the floorplan of b35f7f5 puts back on the M4 tracks. post-2 is the
+whole chain from synthesis on a clean clone of 26365fc, with that
+floorplan: after the tree and repair at placement func setup is +0.3 ps and
+hold +4.9 ps at FF, with 2,879 hold cells (2.04% of the standard-cell area),
+and after global route (no overflow) and repair -4.7 ps and +5.0 ps.
