@@ -28,4 +28,7 @@ at FF after repair, and detailed routing stopped on the south macros' pins
 whole chain from synthesis on a clean clone of 26365fc, with that
 floorplan: after the tree and repair at placement func setup is +0.3 ps and
 hold +4.9 ps at FF, with 2,879 hold cells (2.04% of the standard-cell area),
-and after global route (no overflow) and repair -4.7 ps and +5.0 ps.
+and after global route (no overflow) and repair -4.7 ps and +5.0 ps. Its
+detailed route reached every macro pin and fell from 18,017 violations after
+iteration 0 to 1,462 after iteration 2, and was still running when the
+record was written (post.rst).

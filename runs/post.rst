@@ -130,10 +130,38 @@ edge, which leaves every pin 12 nm off its track. The floorplan has to
 place the south row at y = 0.576 um (a multiple of 0.048 um) before
 routing can finish.
 
+Second run from a clean clone
+=============================
+
+post-2 ran ``make route`` from synthesis on a clean clone of 26365fc, with
+the south macros on the M4 tracks (b35f7f5). The tree and repair gave
+func setup +0.3 ps at SS and hold +4.9 ps at FF after placement, with 2,879
+hold cells (209.9 um2, 2.04% of the standard-cell area). clk_core reached
+the flops at 383.1 ps mean with a 46.4 ps spread on the placement estimate.
+Global route had no overflow, and its repair left func setup at -4.7 ps
+(TNS -52.3 ps) at SS and hold at +5.0 ps at FF.
+
+Detailed routing now finds access to every macro pin. It needs many
+iterations, so the route was still running when these figures were taken:
+
+========== ==============
+iteration  violations
+========== ==============
+0          18,017
+1          2,180
+2          1,462
+========== ==============
+
+Iteration 0 took 14 minutes on 8 threads at 25.6 GB peak, and each later one
+about 7 minutes. The count falls slowly after the first pass, which points
+at crowded corners rather than pin access. The congestion map and the
+places of the remaining markers are the next thing to read, together with a
+higher M2 adjustment before the route.
+
 Not run
 =======
 
-Detailed route to the end, fill, the final database, extraction, timing at
+Detailed route to the end (post-2 was still routing), fill, the final database, extraction, timing at
 the routed corners, the routed skew schedule, clock slew at TT, the views
 and a GDS of the routed layout. The fill, netlist, GDS and view scripts ran
 on the global-routed database only, to test them.

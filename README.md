@@ -11,9 +11,10 @@ coefficients by a fraction of the error it measures. It is one flat block,
 ![Placed nlc](runs/nlc_place.png)
 
 The design is **not signed off**. It is placed at full size with scan and
-taken through the clock tree and global routing. Detailed routing, the GDS
-and the whole sign-off run are the next work, and the clock tree misses its
-insertion, skew and schedule targets.
+taken through the clock tree and global routing. Detailed routing reaches every
+pin but had not converged (1,462 violations after three iterations of
+post-2), so the GDS and the whole sign-off run are the next work, and the
+clock tree misses its insertion, skew and schedule targets.
 
 ## Targets and measured results
 
