@@ -434,11 +434,16 @@ Floorplan
 =========
 
 The outline is a 1.6:1 rectangle whose area puts the placed standard cells
-and the 22 macros at 53% of the core. It is computed from the measured
-synthesis area (``flow/floorplan.py``) and fixed at RTL freeze. The estimate
-of 8,000 um^2 of cells and 12,450 um^2 of macros gave about 248.5 x 155.3 um.
-The die is the 1.6:1 rectangle, and the core sits 0.54 um inside it on every
-side, because the power grid gets no vias on rails that lie on the die edge.
+and the 22 macros at 53% of the core. It was computed from the measured
+synthesis area (``flow/floorplan.py``) and fixed at RTL freeze (commit
+2676197, the last change to ``rtl/``). The frozen netlist has 70,035 cells
+in 9,125.1 um^2, and the macros take 12,449.7 um^2, so the core needs
+40,707 um^2. The die is 256.608 x 160.380 um (41,155 um^2), and the core
+sits 0.54 um inside it on every side, at 255.528 x 159.300 um and 53.00%,
+because the power grid gets no vias on rails that lie on the die edge. The
+die is set in ``flow/pnr.mk`` (``PNR_DIE``), and every later floorplan keeps
+it. The planning estimate of 8,000 um^2 of cells had given about
+248.5 x 155.3 um.
 
 =================== ================================================================
 region              contents

@@ -14,6 +14,7 @@ parser.add_argument("--area-report", required=True)
 parser.add_argument("--top-rtl", required=True)
 parser.add_argument("--utilization", type=float, required=True)
 parser.add_argument("--aspect", type=float, required=True)
+parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
 parser.add_argument("--keepout", type=float, nargs=2, required=True)
 parser.add_argument("--pin-layers", nargs="+", required=True)
 parser.add_argument("--tap-distance", type=float, required=True)
@@ -94,6 +95,11 @@ die_height = (linear + math.sqrt(linear**2 - 4 * args.aspect * (4 * margin**2 - 
 die_width = args.aspect * die_height
 die_width = int(round(to_dbu(die_width) / x_grid)) * x_grid / dbu
 die_height = int(round(to_dbu(die_height) / y_grid)) * y_grid / dbu
+print(f"floorplan: outline at {100 * args.utilization:.0f}% and {args.aspect}:1 is {die_width:.3f} x {die_height:.3f} um")
+
+# The outline was fixed at RTL freeze, so a later netlist keeps it.
+if args.die:
+    die_width, die_height = args.die
 core_left = core_bottom = margin
 core_right = die_width - margin
 core_top = die_height - margin

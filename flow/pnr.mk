@@ -12,6 +12,9 @@ OPENROAD ?= openroad -no_splash -exit -threads $(NUM_THREADS)
 # Floorplan
 PNR_UTILIZATION = 0.53
 PNR_ASPECT = 1.6
+# Outline fixed at RTL freeze: 9,125.1 um2 of cells and 12,449.7 um2 of
+# macros at 53% and 1.6:1
+PNR_DIE = 256.608 160.380
 PNR_KEEPOUT = 30 24
 PIN_LAYERS = M4
 TAP_DISTANCE = 25
@@ -36,7 +39,7 @@ place: $(PNR_BUILD)/place.odb
 
 # Content stamps come from the stamp macro of common.mk.
 $(PNR_BUILD)/floorplan.md5: $(SYNTH_NETLIST) $(SYNTH_AREA) $(PNR_TOP_RTL) flow/floorplan.py flow/pdn.tcl inputs-changed
-	$(call stamp,$(PNR_UTILIZATION) $(PNR_ASPECT) $(PNR_KEEPOUT) $(PIN_LAYERS) $(TAP_DISTANCE))
+	$(call stamp,$(PNR_UTILIZATION) $(PNR_ASPECT) $(PNR_DIE) $(PNR_KEEPOUT) $(PIN_LAYERS) $(TAP_DISTANCE))
 
 $(PNR_BUILD)/place_global.md5: $(PNR_BUILD)/floorplan.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/place.tcl flow/scan.py inputs-changed
 	$(call stamp,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PLACE_PAD) $(PNR_SCAN_CHAINS) $(PNR_LIBERTY) $(DONT_USE))
@@ -49,7 +52,7 @@ $(PNR_BUILD)/floorplan.odb: $(PNR_BUILD)/floorplan.md5
 	@mkdir -p $(PNR_LOGS)
 	$(OPENROAD) -python flow/floorplan.py \
 	  --netlist $(SYNTH_NETLIST) --area-report $(SYNTH_AREA) --top-rtl $(PNR_TOP_RTL) \
-	  --utilization $(PNR_UTILIZATION) --aspect $(PNR_ASPECT) --keepout $(PNR_KEEPOUT) \
+	  --utilization $(PNR_UTILIZATION) --aspect $(PNR_ASPECT) --die $(PNR_DIE) --keepout $(PNR_KEEPOUT) \
 	  --pin-layers $(PIN_LAYERS) --tap-distance $(TAP_DISTANCE) --pdn flow/pdn.tcl \
 	  --pin-order $(PNR_BUILD)/pin_order.txt --macro-table $(PNR_BUILD)/macros.txt \
 	  --output $@.tmp > $(PNR_LOGS)/floorplan.log 2>&1
