@@ -81,9 +81,16 @@ bench:
 
 ci: test bench fourstate ci-flow
 
-# Sign-off of the routed block with the project's own checks
-signoff: post fourstate scan-shift targets
-	signoff run $(SIGNOFF_CONFIG)
+# Sign-off of the routed block with the project's own checks. The whole run
+# renews the figures in runs/signoff.csv.
+# Every check runs, and the target fails at the end if one of them failed.
+signoff: post
+	@status=0; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) targets || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
