@@ -307,10 +307,12 @@ if {$step eq "tree"} {
     if {$dedicated && [dict size $by_macro] == 1} {
       set by_macro {}
     }
+    # Inserted buffers and their nets get different names, since a Verilog
+    # netlist can't give one name to an instance and a net.
     dict for {macro iterms} $by_macro {
       set box [[lindex $iterms 0] getBBox]
       set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clkmacro -net_name clkmacro]
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clkmacro -net_name clkmacro_net]
       lappend drivers [list [[$block findInst [get_full_name $buffer]] findITerm A] $iterms]
     }
     estimate_parasitics -placement
@@ -338,6 +340,39 @@ if {$step eq "tree"} {
     return [mean [lmap macro $macros {arrival [iterm_name $macro]}]]
   }
 
+  # Taps
+  # An early tap can lie across the core, and its wire alone gave one gate a
+  # 290 ps edge, so a connection longer than 60 um gets a buffer every 60 um.
+  # Each trial is timed with its buffers in place.
+  proc connect_tap {pin net} {
+    $pin connect $net
+    set tap [driver_pin $net]
+    set count [expr {int(floor([distance $tap $pin] / 60.0))}]
+    lassign [center [$tap getInst]] tap_x tap_y
+    lassign [center [$pin getInst]] pin_x pin_y
+    set load [iterm_name $pin]
+    set repeaters {}
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {$index / double($count + 1)}]
+      set x [um [expr {$pin_x + ($tap_x - $pin_x) * $fraction}]]
+      set y [um [expr {$pin_y + ($tap_y - $pin_y) * $fraction}]]
+      set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins $load -location [list $x $y] \
+        -buffer_name clkrepeat -net_name clkrepeat_net]
+      lappend repeaters [get_full_name $buffer]
+      set load "[get_full_name $buffer]/A"
+    }
+    estimate_parasitics -placement
+    return $repeaters
+  }
+
+  proc disconnect_tap {pin repeaters} {
+    # remove_buffers with no names would take out every buffer.
+    if {[llength $repeaters]} {
+      remove_buffers {*}$repeaters
+    }
+    $pin disconnect
+  }
+
   # Hang the macros
   # Each hang point tries the tree nets from the nearest one toward the root
   # and keeps the first whose macro pins arrive ahead of the target. LVT
@@ -360,10 +395,9 @@ if {$step eq "tree"} {
     set net [lindex [lsort -real -index 1 $candidates] 0 0]
     set tried {}
     while {$net ne "NULL" && [llength $tried] < 7} {
-      $pin connect $net
-      estimate_parasitics -placement
+      set repeaters [connect_tap $pin $net]
       lappend tried [list $net [macro_arrival $macros]]
-      $pin disconnect
+      disconnect_tap $pin $repeaters
       if {[lindex $tried end 1] <= $target + 5.0} break
       set driver [[driver_pin $net] getInst]
       if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
@@ -374,8 +408,7 @@ if {$step eq "tree"} {
       set trial
     }]]
     set choice [expr {[llength $ahead] ? [lindex $ahead 0] : [lindex [lsort -real -index 1 $tried] 0]}]
-    $pin connect [lindex $choice 0]
-    estimate_parasitics -placement
+    connect_tap $pin [lindex $choice 0]
 
     # Buffers beside the pin
     set count 0
@@ -385,7 +418,7 @@ if {$step eq "tree"} {
       lassign [center [$pin getInst]] x y
       set before [$pin getNet]
       set buffer [insert_buffer -buffer_cell $tune_cell -load_pins [iterm_name $pin] \
-        -location [list [um $x] [um $y]] -buffer_name clkskew -net_name clkskew]
+        -location [list [um $x] [um $y]] -buffer_name clkskew -net_name clkskew_net]
       estimate_parasitics -placement
       set after [macro_arrival $macros]
       if {$after - $target > $target - $now} {
@@ -425,7 +458,7 @@ if {$step eq "tree"} {
         set early [expr {$core_mean - [mean [lmap flop $flops {arrival $flop}]]}]
         if {$early < 10.0} break
         insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -load_pins $roots \
-          -location [list [um $x] [um $y]] -buffer_name clkdelay -net_name clkdelay
+          -location [list [um $x] [um $y]] -buffer_name clkdelay -net_name clkdelay_net
         estimate_parasitics -placement
         incr delays
       }
