@@ -344,8 +344,11 @@ if {$step eq "tree"} {
   # An early tap can lie across the core, and its wire alone gave one gate a
   # 290 ps edge, so a connection longer than 60 um gets a buffer every 60 um.
   # Each trial is timed with its buffers in place.
+  # The resizer keeps parasitics incrementally, so they are estimated again
+  # after each raw edit of a connection and before the next resizer command.
   proc connect_tap {pin net} {
     $pin connect $net
+    estimate_parasitics -placement
     set tap [driver_pin $net]
     set count [expr {int(floor([distance $tap $pin] / 60.0))}]
     lassign [center [$tap getInst]] tap_x tap_y
@@ -369,8 +372,10 @@ if {$step eq "tree"} {
     # remove_buffers with no names would take out every buffer.
     if {[llength $repeaters]} {
       remove_buffers {*}$repeaters
+      estimate_parasitics -placement
     }
     $pin disconnect
+    estimate_parasitics -placement
   }
 
   # Hang the macros
