@@ -123,17 +123,18 @@ $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
 
 # GDS
 # KLayout finds the LEFs relative to the DEF, so the technology file is
-# written beside it. The fakeram macros have no layout in the kit.
+# written beside it. The fakeram macros have no layout in the kit. KLayout
+# takes the format from the file's extension, so the partial file keeps it.
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/post.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
 
 $(FINAL_GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt $(GDS_FILES)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@.tmp \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(@:.gds=.tmp.gds) \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -n 40 $(LOG_DIR)/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 # Hand-off views
 # Each timing model is written in a session with its corner alone, because
