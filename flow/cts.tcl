@@ -99,7 +99,7 @@ if {$step eq "tree"} {
   # With the muxes moved, clk_scan is a long signal wire in this mode, so
   # slew, capacitance and long wires are repaired again.
   estimate_parasitics -placement
-  repair_design -max_wire_length 120
+  repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 10
   detailed_placement
   estimate_parasitics -placement
 

@@ -33,6 +33,14 @@ if {$step eq "global"} {
 
 } else {
 
+  # Port buffers and tie cells
+  # Every port gets a buffer of its own beside its pin, the scan outputs
+  # too, so this waits for the chains. Synthesis leaves one tie cell of each
+  # kind for the whole block, and one cell is given to each load here.
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+  repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
   # Detailed placement
   detailed_placement -report_file_name $::env(PLACE_REPORT)
   optimize_mirroring

@@ -26,8 +26,11 @@ CTS_BALANCE_BUF = BUFx12_ASAP7_75t_L
 SKEW_SCHEDULE = flow/skew_schedule.csv
 
 # Timing repair
-SETUP_MARGIN = 0
-HOLD_MARGIN = 5
+# On the first routed database, extracted hold at FF came out up to 15 ps
+# below the global-route estimate (-9.8 ps against +5 ps) and setup at SS
+# 2.5 ps below 0, so the repair keeps these margins.
+SETUP_MARGIN = 5
+HOLD_MARGIN = 15
 
 # Routing
 GRT_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25

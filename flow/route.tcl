@@ -76,7 +76,10 @@ if {$step eq "global"} {
   summary global
 
   # Repair on routed wires, functional mode
-  repair_design
+  # Extracted slews came out up to 19% above the global-route estimate
+  # (clk_scan at the clock muxes, 0.38 ns against the 0.32 ns limit), so
+  # the repair keeps a 20% margin.
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
