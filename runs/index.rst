@@ -15,6 +15,8 @@ place-1     e670e77 detailed place   -109.3 ps -42,375 ps  -7.4 ps   0 (trial)  
 place-2     2676197 detailed place   -40.9 ps  -4,703.5 ps -7.4 ps                    9,125.1 um2      timing_place.rst
 post-1      e670e77 global route     -6.2 ps   -13.7 ps    +5.0 ps   0          none  10,189.9 um2     post.rst
 post-2      26365fc global route     -4.7 ps   -52.3 ps    +5.0 ps   0          none  10,296.3 um2     post.rst
+route-1     26365fc sign-off         -2.5 ps   -11.2 ps    -9.8 ps   0          0     10,358.9 um2     route-1.rst
+clock-1     3175bc9 clock tree only                                                                    clock-1.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -31,4 +33,9 @@ hold +4.9 ps at FF, with 2,879 hold cells (2.04% of the standard-cell area),
 and after global route (no overflow) and repair -4.7 ps and +5.0 ps. Its
 detailed route reached every macro pin and fell from 18,017 violations after
 iteration 0 to 1,462 after iteration 2, and was still running when the
-record was written (post.rst).
+record was written (post.rst). route-1 carried post-2's global-routed
+database to GDS: detailed routing ended with no violation after six
+iterations, and the first whole sign-off run found the faults that
+3175bc9, 2ed8fea and 9cd70ba fix. Its hold figure is the worst of both
+modes at FF with extracted parasitics, and its DRC count is the kit deck's.
+clock-1 ran the tree stage alone to place the clock insertion delay.
