@@ -53,7 +53,7 @@ POST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(REPORT_DIR) \
 
 POST_INPUTS = flow/common.mk $(SDC_func) $(SDC_shift) /opt/signoff/sdc.tcl inputs-changed
 
-.PHONY: cts grt route final gds views post
+.PHONY: cts grt route final gds views post layout_image
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
@@ -160,3 +160,7 @@ $(VIEW_DIR)/nlc_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(POST_INPUTS)
 	$(POST_ENV) VIEW_STEP=sdc VIEW_MODE=$* VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" VIEW_DIR=$(VIEW_DIR) \
 	  FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	  $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$*_sdc.log 2>&1 || { tail -n 40 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
+
+# Picture of the routed layout for the README
+layout_image: $(FINAL_GDS)
+	$${PYTHON_EXE:-python3} scripts/layout_image.py --gds $< --output runs/nlc_layout.png
