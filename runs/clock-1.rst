@@ -64,11 +64,20 @@ so on), which Verilog does not allow. The nets now have their own names
 (3175bc9). With the names changed on a copy, all 16 chains of post-2's
 global-routed netlist shift correctly.
 
+Clock pins at the middle of the west edge
+=========================================
+
+With clk_core and clk_cfg moved from y = 41 um to y = 80 um on a copy of
+the floorplan (the ADC bus split around them), placed again from the same
+netlist of 9cd70ba, the tree stage gave a mean of 395.2 ps and a spread of
+37.0 ps, against 383.1 ps and 46.4 ps with the pins where they are. The
+trunk is not what sets the insertion delay, so the pins stay.
+
 Open
 ====
 
-The insertion delay stays open. The candidates for the next pass, each worth
-less than the 85 ps missing on its own: the clock pins at the middle of the
-west edge instead of 40 um below it (about 25 ps), a top tree with fewer
-levels, and SLVT clock cells, which the plan rules out for leakage and would
-have to change.
+The insertion delay stays open. The tree's depth sets it: the free registers
+wait for the FFT's gated branch, and five H-tree levels follow a root at the
+middle. The candidates for the next pass are a top tree with fewer levels
+and the FFT gate's branch balanced by hand, and SLVT clock cells, which the
+plan rules out for leakage and would have to change.
