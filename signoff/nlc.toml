@@ -40,6 +40,17 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# AXI4-Lite answers OKAY or SLVERR only, and the registers are word aligned
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10), so bit 0 is always 0; there is no exclusive access"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
 # Resets are asynchronous at the pins and pass a two-stage synchroniser
 [[crossing]]
 scheme = "reset"
