@@ -17,6 +17,7 @@ post-1      e670e77 global route     -6.2 ps   -13.7 ps    +5.0 ps   0          
 post-2      26365fc global route     -4.7 ps   -52.3 ps    +5.0 ps   0          none  10,296.3 um2     post.rst
 route-1     26365fc sign-off         -2.5 ps   -11.2 ps    -9.8 ps   0          0     10,358.9 um2     route-1.rst
 clock-1     3175bc9 clock tree only                                                                    clock-1.rst
+post-3      9cd70ba sign-off         -10.5 ps  -89.8 ps    +0.6 ps   0          0     10,535.2 um2     post-3.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -39,3 +40,7 @@ iterations, and the first whole sign-off run found the faults that
 3175bc9, 2ed8fea and 9cd70ba fix. Its hold figure is the worst of both
 modes at FF with extracted parasitics, and its DRC count is the kit deck's.
 clock-1 ran the tree stage alone to place the clock insertion delay.
+post-3 is the first whole ``make signoff`` from a clean clone, to GDS and
+the views, with every check of the sign-off and the project's own scripts.
+Its sign-off failed rtl, structure, slack and electrical, and its figures are
+in ``runs/signoff.csv``.

@@ -8,50 +8,92 @@ map selects, and once a record moves the corrector's second- and third-order
 coefficients by a fraction of the error it measures. It is one flat block,
 `nlc`, in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros.
 
-![Placed nlc](runs/nlc_place.png)
+![Routed nlc, M4 to M7](runs/nlc_layout.png)
 
-The design is **not signed off**. It is placed at full size with scan and
-taken through the clock tree and global routing. Detailed routing reaches every
-pin but had not converged (1,462 violations after three iterations of
-post-2), so the GDS and the whole sign-off run are the next work, and the
-clock tree misses its insertion, skew and schedule targets.
+The design is **not signed off**. One `make signoff` from a clean clone of
+9cd70ba (run post-3) built the GDS, the final netlist and the hand-off views,
+ran the whole sign-off in both modes at SS, TT and FF, and ran the project's
+own scripts. The sign-off passed 24 checks, DRC, LVS, routing, IR drop and
+gate simulation of the final netlist among them, and failed four: rtl,
+structure, slack and electrical. Every miss stands in `signoff/pending` with
+its figure.
+
+The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
+256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
+and is fixed in `flow/pnr.mk`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | `make bench`, e160f18 | met |
-| setup at SS, func | WNS >= 0 at 909 ps | -40.9 ps at placement, ideal clocks; -6.2 ps after the tree and global route | place-2, 2676197; post-1, e670e77 netlist | open |
-| setup at SS, shift | WNS >= 0 at 10 ns | +824.7 ps at placement | place-2, 2676197 | met before the tree |
-| hold at SS and FF, both modes | WNS >= 0 | +5.0 ps at FF in func, +5.0 ps in shift, after global route and repair | post-1, e670e77 netlist | met at global route, not routed |
-| clk_core insertion delay | <= 350 ps at flops without an offset | 434 ps mean, 473 ps max at SS with global-route parasitics | post-1, `make targets` | missed |
-| clock skew | <= 80 ps apart from scheduled offsets | clk_core 87.3 ps at SS, 83.9 ps at FF; clk_cfg 25.5 ps | post-1, `make targets` | missed |
-| skew schedule | routed latency within 15 ps of intended | up to 51 ps early at SS, 54 ps at FF | post-1, `make targets` | missed |
-| hold buffers | < 10% of standard-cell area | 2.27% (3,199 cells) | post-1, `make targets` | met at global route |
-| SLVT share | <= 25% of cells | 0.76% | post-1, `make targets` | met at global route |
-| outline | 1.6:1 at 53% starting utilization | 1.6000, 53.00% | place-2, 2676197 | met |
-| keep-out | 30 x 24 um through M7, north centre | empty of cells and M1 to M7 shapes | place-2, 2676197 | met |
-| signal layers | M1 to M7, M8 and M9 power | set in the flow; not routed yet | | open |
-| static IR drop | <= 2.5% per rail | not run | | open |
-| cells | <= 100,000 (limits file) | 70,035 synthesized | place-2, 2676197 | met |
+| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-3, 9cd70ba | met |
+| setup at SS, func | WNS >= 0 at 909 ps | -10.5 ps, 19 of 21,212 endpoints, extracted | post-3, 9cd70ba | missed |
+| setup at SS, shift | WNS >= 0 at 10 ns | +817.8 ps, extracted | post-3, 9cd70ba | met |
+| hold at SS and FF, both modes | WNS >= 0 | +0.6 ps at FF in both modes, extracted | post-3, 9cd70ba | met |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 384.7 ps mean, 419.4 ps max at SS; 247.3 ps mean at FF | post-3, `make targets` | missed |
+| clock skew | <= 80 ps apart from scheduled offsets | clk_core 75.0 ps at SS, 62.9 ps at FF; clk_cfg against clk_core 42.5 ps | post-3, `make targets` | met |
+| skew schedule | routed latency within 15 ps of intended | up to 35.5 ps early at SS, 30.2 ps at FF | post-3, `make targets` | missed |
+| hold buffers | < 10% of standard-cell area | 3.76% (5,435 cells) | post-3, `make targets` | met |
+| SLVT share | <= 25% of cells | 0.32% | post-3, `make targets` | met |
+| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.00% | post-3, 9cd70ba | met, frozen |
+| keep-out | 30 x 24 um through M7, north centre | empty of cells and M1 to M7 shapes | CI, `make check_floorplan` | met |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-3, sign-off `routing` | met |
+| static IR drop | <= 2.5% per rail | 2.25% (15.8 mV) | post-3, sign-off `ir` | met |
+| cells | <= 100,000 (limits file) | 70,035 synthesized, 74,753 placed | post-3, 9cd70ba | met |
 
-The figures come from `runs/` (table in `runs/index.rst`). Every timing
-figure rests on the typical-only SRAM views and is an estimate.
+The figures come from `runs/` (table in `runs/index.rst`, sign-off figures in
+`runs/signoff.csv`). Every timing figure rests on the typical-only SRAM views
+and is an estimate.
+
+## Sign-off of post-3
+
+| check | result |
+|---|---|
+| lock, design, bench, coverage, mutants | pass |
+| gatesim (synthesized and final netlist) | pass, 24 of 24 |
+| size, equiv, crossings | pass |
+| rtl | **fail**: s_axi_wready unmatched, 2,123 of 7,960 next states differ, with 1,684 registers unmatched; the final netlist passes gate simulation and is proved equal to the synthesized one, so register names lost in synthesis are suspected |
+| structure | **fail**: bresp[0] and rresp[0] constant and address bits 1:0 unread, as the interface specifies; now under `[[allow]]` with reasons |
+| placement, macros, grid, routing | pass; 0 router violations |
+| drc, lvs | pass; 0 violations |
+| power, ir | pass; 98.7 mW at TT, 2.25% drop |
+| corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
+| slack | **fail**: setup -10.5 ps at SS in func |
+| electrical | **fail**: clk_scan and test_mode reach the west clock muxes with 0.51 ns edges; scan_en and the 16 scan_out ports have no port buffer |
+
+## What is closed and what is open
+
+Closed: the full-size RTL and its bench, coverage (99.2% of lines, 96.9% of
+branches) and mutants; the flow from a clean checkout to GDS and views in
+one command; detailed routing with no violation; DRC, LVS, IR drop, power,
+hold in both modes at every corner, skew, hold-buffer area, Vt mix and the
+frozen outline.
+
+Open, each listed in `signoff/pending`:
+- setup at SS in func mode, -10.5 ps on 19 endpoints of the cross-spectrum
+  unit;
+- clk_core insertion delay, 385 ps against 350 ps, set by the tree's depth
+  (`runs/clock-1.rst`);
+- the skew schedule, SRAM clocks up to 36 ps earlier than intended, because
+  the schedule is tuned on placement estimates;
+- the two long test nets to the west clock muxes, and port buffers on scan_en
+  and scan_out;
+- the rtl comparison.
 
 ## Verification
 
 | check | result | where |
 |---|---|---|
 | reference model tests | 31 passed | `model/test_model.py` |
-| top-level testbench, 12 runs | all pass, 5.7 s of simulation | `tb/nlc_tb.sv`, `signoff --only bench` |
-| gate-level simulation of the synthesized netlist | all 12 runs pass from random and all-ones starts | sign-off `gatesim` (routed netlist not yet) |
-| coverage | passes (90% of lines and branches) | sign-off `coverage` |
-| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants` |
-| four-state reset simulation | no control output unknown after reset | `make fourstate` |
-| scan shift through all 16 chains | pass on the placed netlist | `make scan-shift` |
-| floorplan and scan targets | pass | `make check_floorplan` |
-| early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early` |
-| clock, schedule, hold-buffer, Vt and utilization targets | see the table above | `make targets` |
+| top-level testbench, 12 runs | all pass | `tb/nlc_tb.sv`, sign-off `bench` |
+| gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-3 |
+| coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-3 |
+| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-3 |
+| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-3 |
+| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-3 |
+| floorplan and scan targets | pass | `make check_floorplan`, CI |
+| early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early`, CI |
+| clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-3 |
 
 Mutant survivors that no test can reach, because they change nothing at any
 output: the imaginary half of FFT stage 1's second delay-line word, which the
@@ -71,9 +113,16 @@ pytest.
 |---|---|
 | `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
-| `make signoff` | the whole flow to GDS, the project's own scripts and a full `signoff run` (hours) |
+| `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three hours) |
+| `make layout_image` | the picture above, from the final GDS |
 
-`build/` holds every output and is never committed.
+`build/` holds every output and is never committed. The hand-off set of
+`make signoff` is `build/nlc/final.gds`, the final netlist `build/nlc/final.v`,
+the pin order `build/nlc/pin_order.txt`, and in `build/nlc/views/` the LEF
+abstract, a Liberty timing model for each of SS, TT and FF (each written in a
+session with its corner alone), the SPEF, an SDC for each mode and the skew
+schedule with its intended and routed latencies. They come from post-3,
+which is not signed off.
 
 ## Layout of the repository
 
