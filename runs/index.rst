@@ -43,4 +43,6 @@ clock-1 ran the tree stage alone to place the clock insertion delay.
 post-3 is the first whole ``make signoff`` from a clean clone, to GDS and
 the views, with every check of the sign-off and the project's own scripts.
 Its sign-off failed rtl, structure, slack and electrical, and its figures are
-in ``runs/signoff.csv``.
+in ``runs/signoff.csv``. Run again on the same build at 127aad7, with the
+interface's constant and unread AXI bits allowed and the misses pending, it
+gave SIGNOFF OPEN with 26 checks passed and rtl, slack and electrical open.

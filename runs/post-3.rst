@@ -105,6 +105,10 @@ Not checked
 
 The SRAM timing views are typical only, so every slack on an SRAM path is an
 estimate. Setup at -10.5 ps, the two clock-mux slews, the 17 ports and the
-rtl comparison are listed in ``signoff/pending``. The sign-off was run once
-more on the same build with the [[allow]] entries and the pending list
-(runs/index.rst).
+rtl comparison are listed in ``signoff/pending``.
+
+The sign-off was run once more on the same build at 127aad7, with the
+[[allow]] entries for the interface's constant and unread AXI bits and with
+the pending list, and compared its figures with ``runs/signoff.csv``::
+
+  SIGNOFF OPEN nlc (not signed off): 26 passed; open: rtl, slack, electrical

@@ -16,7 +16,9 @@ ran the whole sign-off in both modes at SS, TT and FF, and ran the project's
 own scripts. The sign-off passed 24 checks, DRC, LVS, routing, IR drop and
 gate simulation of the final netlist among them, and failed four: rtl,
 structure, slack and electrical. Every miss stands in `signoff/pending` with
-its figure.
+its figure, and the interface's constant and unread AXI bits are allowed with
+their reasons, so the same build now gives SIGNOFF OPEN (26 checks pass; rtl,
+slack and electrical open).
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -53,7 +55,7 @@ and is an estimate.
 | gatesim (synthesized and final netlist) | pass, 24 of 24 |
 | size, equiv, crossings | pass |
 | rtl | **fail**: s_axi_wready unmatched, 2,123 of 7,960 next states differ, with 1,684 registers unmatched; the final netlist passes gate simulation and is proved equal to the synthesized one, so register names lost in synthesis are suspected |
-| structure | **fail**: bresp[0] and rresp[0] constant and address bits 1:0 unread, as the interface specifies; now under `[[allow]]` with reasons |
+| structure | **fail** in post-3: bresp[0] and rresp[0] constant and address bits 1:0 unread, as the interface specifies; pass with them under `[[allow]]` with reasons (127aad7, same build) |
 | placement, macros, grid, routing | pass; 0 router violations |
 | drc, lvs | pass; 0 violations |
 | power, ir | pass; 98.7 mW at TT, 2.25% drop |
