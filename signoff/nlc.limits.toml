@@ -70,3 +70,8 @@ fakeram7_256x32 = 0.8
 [[goal]]
 figure = "bench_record_cycles"
 max = 10752
+
+# Outline, fixed at RTL freeze: 256.608 x 160.380 um, 1.6:1 at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 41155
