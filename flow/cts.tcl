@@ -31,6 +31,29 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Repeaters on a straight line from a driver to the centre of its loads, one
+# every 60 um, the first beside the loads
+proc add_repeaters {driver loads cell name} {
+  lassign [center $driver] driver_x driver_y
+  set xs [lmap load $loads {lindex [center [$load getInst]] 0}]
+  set ys [lmap load $loads {lindex [center [$load getInst]] 1}]
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set count [expr {int(floor([um [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]] / 60.0))}]
+  set pins [lmap load $loads {format "%s/%s" [[$load getInst] getName] [[$load getMTerm] getName]}]
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {$index / double($count + 1)}]
+    set x [um [expr {$load_x + ($driver_x - $load_x) * $fraction}]]
+    set y [um [expr {$load_y + ($driver_y - $load_y) * $fraction}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend repeaters [get_full_name $buffer]
+    set pins [list "[get_full_name $buffer]/A"]
+  }
+  return $repeaters
+}
+
 # Each mode is repaired in a session of its own. The SDC helper keeps one
 # record of reference pins for the whole session, so a second mode's port
 # delays after the tree would clash with the first's.
@@ -93,6 +116,40 @@ if {$step eq "tree"} {
   detailed_placement
   foreach inst $roots {
     $inst setPlacementStatus FIRM
+  }
+
+  # Test nets to the muxes
+  # test_mode is held constant in both modes and clk_scan is no clock in
+  # this one, so repair_design left their 250 um runs from the east pins to
+  # the muxes unbuffered (0.51 ns edges at SS). Wire buffers behind the port
+  # buffer come out, and a repeater goes in every 60 um. In shift mode this
+  # is the clk_scan trunk.
+  foreach port {clk_scan test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    set port_buffer ""
+    set wire_buffers {}
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+      set inst [[lindex $loads 0] getInst]
+      if {$port_buffer eq ""} {
+        set port_buffer $inst
+      } else {
+        lappend wire_buffers [$inst getName]
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {$port_buffer eq ""} {
+      error "$port has no port buffer"
+    }
+    if {[llength $wire_buffers]} {
+      remove_buffers {*}$wire_buffers
+    }
+    set net [[$port_buffer findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+    estimate_parasitics -placement
+    set repeaters [add_repeaters $port_buffer $loads $::env(TEST_NET_BUF) ${port}_repeat]
+    puts "$port: [llength $wire_buffers] wire buffers out, [llength $repeaters] repeaters in"
   }
 
   # Design rules
@@ -174,10 +231,20 @@ if {$step eq "tree"} {
   }
 
   # Register trees
-  # Clock cells stay LVT, so the other flavours are barred until the timing
-  # repair. Wire buffers that the tree builder adds would take them otherwise.
-  set other_vt [get_lib_cells {*_ASAP7_75t_SL *_ASAP7_75t_R}]
+  # Clock cells are all of one flavour, so the others are barred until the
+  # timing repair. Wire buffers that the tree builder adds would take them
+  # otherwise. The root muxes change flavour too.
+  set vt $::env(CTS_VT)
+  set other_vt [get_lib_cells [lmap flavour {L SL R} {
+    if {$flavour eq $vt} continue
+    format "*_ASAP7_75t_%s" $flavour
+  }]]
   set_dont_use $other_vt
+  foreach inst $roots {
+    if {![string match AO* [[$inst getMaster] getName]]} continue
+    regsub {_(L|SL|R)$} [[$inst getMaster] getName] _$vt name
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
   clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) \
@@ -349,21 +416,7 @@ if {$step eq "tree"} {
   proc connect_tap {pin net} {
     $pin connect $net
     estimate_parasitics -placement
-    set tap [driver_pin $net]
-    set count [expr {int(floor([distance $tap $pin] / 60.0))}]
-    lassign [center [$tap getInst]] tap_x tap_y
-    lassign [center [$pin getInst]] pin_x pin_y
-    set load [iterm_name $pin]
-    set repeaters {}
-    for {set index 1} {$index <= $count} {incr index} {
-      set fraction [expr {$index / double($count + 1)}]
-      set x [um [expr {$pin_x + ($tap_x - $pin_x) * $fraction}]]
-      set y [um [expr {$pin_y + ($tap_y - $pin_y) * $fraction}]]
-      set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins $load -location [list $x $y] \
-        -buffer_name clkrepeat -net_name clkrepeat_net]
-      lappend repeaters [get_full_name $buffer]
-      set load "[get_full_name $buffer]/A"
-    }
+    set repeaters [add_repeaters [[driver_pin $net] getInst] [list $pin] $::env(CTS_MACRO_BUF) clkrepeat]
     estimate_parasitics -placement
     return $repeaters
   }
@@ -396,10 +449,12 @@ if {$step eq "tree"} {
       lappend candidates [list $net [distance $driver $pin]]
     }
 
-    # Tree nets from the nearest one up to the root, each tried in turn
+    # Tree nets from the nearest one up to the root, each tried in turn. The
+    # accumulator banks lie at the far east, ten stages from the root mux,
+    # so the walk may go all the way up the trunk.
     set net [lindex [lsort -real -index 1 $candidates] 0 0]
     set tried {}
-    while {$net ne "NULL" && [llength $tried] < 7} {
+    while {$net ne "NULL" && [llength $tried] < 12} {
       set repeaters [connect_tap $pin $net]
       lappend tried [list $net [macro_arrival $macros]]
       disconnect_tap $pin $repeaters

@@ -6,6 +6,7 @@ CTS_ODB := $(BUILD_DIR)/cts.odb
 GRT_FUNC_ODB := $(BUILD_DIR)/grt_func.odb
 GRT_ODB := $(BUILD_DIR)/grt.odb
 ROUTE_ODB := $(BUILD_DIR)/route.odb
+ECO_ODB := $(BUILD_DIR)/eco.odb
 FINAL_ODB := $(BUILD_DIR)/final.odb
 FINAL_DEF := $(BUILD_DIR)/final.def
 FINAL_NETLIST := $(BUILD_DIR)/final.v
@@ -14,15 +15,20 @@ FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEW_DIR := $(BUILD_DIR)/views
 
 # Clock tree
-CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
-CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Every clock cell is SLVT. With LVT the ten stages from the pin to the
+# latest flop gave 383.1 ps after the tree (runs/clock-2.rst), and SLVT took
+# it to 319.6 ps for a few dozen cells against the 25% share.
+CTS_VT = SL
+CTS_ROOT_BUF = BUFx24_ASAP7_75t_$(CTS_VT)
+CTS_BUF_LIST = BUFx16f_ASAP7_75t_$(CTS_VT) BUFx24_ASAP7_75t_$(CTS_VT)
 CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER = 50
 CTS_BUF_DISTANCE = 60
-CTS_GATE_CELL = ICGx4_ASAP7_75t_L
-CTS_MACRO_BUF = BUFx16f_ASAP7_75t_L
-CTS_TUNE_BUF = BUFx4_ASAP7_75t_L
-CTS_BALANCE_BUF = BUFx12_ASAP7_75t_L
+CTS_GATE_CELL = ICGx4_ASAP7_75t_$(CTS_VT)
+CTS_MACRO_BUF = BUFx16f_ASAP7_75t_$(CTS_VT)
+CTS_TUNE_BUF = BUFx4_ASAP7_75t_$(CTS_VT)
+CTS_BALANCE_BUF = BUFx12_ASAP7_75t_$(CTS_VT)
+TEST_NET_BUF = BUFx4_ASAP7_75t_L
 SKEW_SCHEDULE = flow/skew_schedule.csv
 
 # Timing repair
@@ -31,6 +37,11 @@ SKEW_SCHEDULE = flow/skew_schedule.csv
 # 2.5 ps below 0, so the repair keeps these margins.
 SETUP_MARGIN = 5
 HOLD_MARGIN = 15
+
+# The scan flops may be upsized. scan.py puts in SDFHx1 for every flop, and
+# on post-3 the worst setup path began at one that drove 88 loads through a
+# buffer with a 77 ps edge.
+REPAIR_DONT_USE = $(filter-out SDF*,$(DONT_USE)) SDFL*
 
 # Routing
 GRT_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -47,17 +58,18 @@ GDS_FILES = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 GDS_LEFS = $(TECH_LEF) $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 
 POST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(REPORT_DIR) \
-  SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+  SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(REPAIR_DONT_USE)" \
   SDC_func=$(SDC_func) SDC_shift=$(SDC_shift) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
 POST_INPUTS = flow/common.mk $(SDC_func) $(SDC_shift) /opt/signoff/sdc.tcl inputs-changed
 
-.PHONY: cts grt route final gds views post layout_image
+.PHONY: cts grt route eco final gds views post layout_image
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 views: $(VIEW_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/nlc_$(corner).lib) \
@@ -66,15 +78,18 @@ post: gds views
 
 # Content stamps come from the stamp macro of common.mk.
 $(BUILD_DIR)/cts.md5: $(PLACE_ODB) flow/cts.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
-	$(call stamp,$(shell openroad -version) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_GATE_CELL) $(CTS_MACRO_BUF) $(CTS_TUNE_BUF) $(CTS_BALANCE_BUF) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(shell openroad -version) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_GATE_CELL) $(CTS_MACRO_BUF) $(CTS_TUNE_BUF) $(CTS_BALANCE_BUF) $(CTS_VT) $(TEST_NET_BUF) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE))
 
 $(BUILD_DIR)/grt.md5: $(CTS_ODB) flow/route.tcl $(POST_INPUTS)
-	$(call stamp,$(shell openroad -version) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(shell openroad -version) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE))
 
 $(BUILD_DIR)/route.md5: $(GRT_ODB) flow/route.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.md5: $(ROUTE_ODB) flow/finish.tcl $(POST_INPUTS)
+$(BUILD_DIR)/eco.md5: $(ROUTE_ODB) flow/eco.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
+	$(call stamp,$(shell openroad -version) $(CTS_TUNE_BUF) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(ROUTE_THREADS))
+
+$(BUILD_DIR)/final.md5: $(ECO_ODB) flow/finish.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(FILL_CELLS))
 
 # Clock trees and timing repair
@@ -85,6 +100,7 @@ $(CTS_ODB): $(BUILD_DIR)/cts.md5
 	  CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	  CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_MACRO_BUF=$(CTS_MACRO_BUF) CTS_TUNE_BUF=$(CTS_TUNE_BUF) CTS_BALANCE_BUF=$(CTS_BALANCE_BUF) \
+	  CTS_VT=$(CTS_VT) TEST_NET_BUF=$(TEST_NET_BUF) \
 	  $(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -n 40 $(LOG_DIR)/cts.log; exit 1; }
 	$(POST_ENV) CTS_STEP=shift CTS_INPUT=$(CTS_FUNC_ODB) CTS_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts_shift.log 2>&1 || { tail -n 40 $(LOG_DIR)/cts_shift.log; exit 1; }
@@ -109,10 +125,24 @@ $(ROUTE_ODB): $(BUILD_DIR)/route.md5
 	mv $@.tmp $@
 	@tail -n 1 $(REPORT_DIR)/route_summary.txt
 
+# ECO on the routed database
+# The SRAM taps are measured on extracted wires in a session that writes
+# nothing, then tuned, repaired and routed again in a second one.
+$(ECO_ODB): $(BUILD_DIR)/eco.md5
+	@mkdir -p $(LOG_DIR)
+	$(POST_ENV) ECO_STEP=measure ECO_INPUT=$(ROUTE_ODB) ECO_ERRORS=$(REPORT_DIR)/eco_errors.txt \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) CTS_TUNE_BUF=$(CTS_TUNE_BUF) \
+	  $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_measure.log; exit 1; }
+	$(POST_ENV) ECO_STEP=edit ECO_INPUT=$(ROUTE_ODB) ECO_OUTPUT=$@.tmp ECO_ERRORS=$(REPORT_DIR)/eco_errors.txt \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) CTS_TUNE_BUF=$(CTS_TUNE_BUF) \
+	  openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(REPORT_DIR)/eco_summary.txt $(REPORT_DIR)/eco_taps.txt
+
 # Fill, final database, DEF, netlist and extracted timing of each mode
 $(FINAL_ODB): $(BUILD_DIR)/final.md5
 	@mkdir -p $(LOG_DIR)
-	$(POST_ENV) FINISH_STEP=fill FINISH_INPUT=$(ROUTE_ODB) FINAL_ODB=$@.tmp FINAL_DEF=$(FINAL_DEF) \
+	$(POST_ENV) FINISH_STEP=fill FINISH_INPUT=$(ECO_ODB) FINAL_ODB=$@.tmp FINAL_DEF=$(FINAL_DEF) \
 	  FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) FILL_CELLS="$(FILL_CELLS)" \
 	  $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -n 40 $(LOG_DIR)/final.log; exit 1; }
 	for mode in $(MODES); do \
@@ -161,6 +191,6 @@ $(VIEW_DIR)/nlc_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(POST_INPUTS)
 	  FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	  $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$*_sdc.log 2>&1 || { tail -n 40 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
 
-# Picture of the routed layout for the README
-layout_image: $(FINAL_GDS)
-	$${PYTHON_EXE:-python3} scripts/layout_image.py --gds $< --output runs/nlc_layout.png
+# Floorplan picture for the README
+layout_image: $(FINAL_ODB)
+	$(OPENROAD) -python scripts/layout_image.py --odb $< --output runs/nlc_layout.png

@@ -8,7 +8,7 @@ map selects, and once a record moves the corrector's second- and third-order
 coefficients by a fraction of the error it measures. It is one flat block,
 `nlc`, in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros.
 
-![Routed nlc, M4 to M7](runs/nlc_layout.png)
+![Floorplan of the routed nlc: macros by function, the fuse keep-out and the pin sides](runs/nlc_layout.png)
 
 The design is **not signed off**. One `make signoff` from a clean clone of
 9cd70ba (run post-3) built the GDS, the final netlist and the hand-off views,
@@ -116,7 +116,7 @@ pytest.
 | `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
 | `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three hours) |
-| `make layout_image` | the picture above, from the final GDS |
+| `make layout_image` | the picture above, from the final database |
 
 `build/` holds every output and is never committed. The hand-off set of
 `make signoff` is `build/nlc/final.gds`, the final netlist `build/nlc/final.v`,
