@@ -40,6 +40,7 @@ include flow/pnr.mk
 # Clock tree, routing, GDS and hand-off views
 include flow/post.mk
 include flow/targets.mk
+include flow/handoff.mk
 
 # Own simulations of reset and scan shift
 include flow/checks.mk
@@ -89,6 +90,7 @@ signoff: post
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	exit $$status
 

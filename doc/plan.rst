@@ -488,7 +488,7 @@ multiplier         select, then a pipelined 16 x 16 product
 west ports         564 ps from pin to first register, 519 ps from last register to pin
 AXI4-Lite          793 ps in, 883 ps out, at 1,818 ps
 clk_core tree      at most 350 ps insertion at flops without an offset, at most
-                   80 ps skew; LVT clock cells
+                   80 ps skew; SLVT clock buffers, gates and root muxes
 ================== ===============================================================
 
 The SRAM models are typical-only, so every figure that rests on them is an

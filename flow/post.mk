@@ -92,6 +92,9 @@ $(BUILD_DIR)/eco.md5: $(ROUTE_ODB) flow/eco.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
 $(BUILD_DIR)/final.md5: $(ECO_ODB) flow/finish.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(FILL_CELLS))
 
+$(BUILD_DIR)/views.md5: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
+	$(call stamp,$(shell openroad -version) $(VIEW_CORNERS))
+
 # Clock trees and timing repair
 # Each mode is repaired in a session of its own, functional mode first.
 $(CTS_ODB): $(BUILD_DIR)/cts.md5
@@ -172,20 +175,20 @@ $(FINAL_GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt $(GDS_FILES)
 # Hand-off views
 # Each timing model is written in a session with its corner alone, because
 # with several corners loaded the fast model takes the slow clock to output.
-$(VIEW_DIR)/nlc.lef: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
+$(VIEW_DIR)/nlc.lef: $(BUILD_DIR)/views.md5
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	$(POST_ENV) VIEW_STEP=shared VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" VIEW_DIR=$(VIEW_DIR) FINAL_ODB=$(FINAL_ODB) \
 	  FINAL_SPEF=$(FINAL_SPEF) FINAL_NETLIST=$(FINAL_NETLIST) SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 	  $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_shared.log 2>&1 || { tail -n 40 $(LOG_DIR)/views_shared.log; exit 1; }
 	@cat $(VIEW_DIR)/skew_schedule.csv
 
-$(VIEW_DIR)/nlc_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(POST_INPUTS)
+$(VIEW_DIR)/nlc_%.lib: $(BUILD_DIR)/views.md5
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	$(POST_ENV) VIEW_STEP=model VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" VIEW_DIR=$(VIEW_DIR) FINAL_ODB=$(FINAL_ODB) \
 	  FINAL_SPEF=$(FINAL_SPEF) \
 	  $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -n 40 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/nlc_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(POST_INPUTS)
+$(VIEW_DIR)/nlc_%.sdc: $(BUILD_DIR)/views.md5
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	$(POST_ENV) VIEW_STEP=sdc VIEW_MODE=$* VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" VIEW_DIR=$(VIEW_DIR) \
 	  FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \

@@ -14,10 +14,16 @@ set ::clock_tree_built 1
 if {$::env(VIEW_STEP) eq "model"} {
 
   # Timing model, functional mode
-  # The chip adds its own driver at each port, so the model leaves the SDC's
-  # driving cells out. Each would otherwise sit inside every arc.
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
+  # The chip adds its own driver at each input and its own load at each
+  # output, so the model leaves the SDC's driving cells and loads out. A
+  # driver would otherwise sit inside every arc. The writer sets the loads
+  # aside itself, but builds each clock-to-output table on delays that
+  # still carry them, so the SDC's 5 or 10 fF came in twice (8 to 16 ps at
+  # SS on post-3's model).
+  foreach command {set_driving_cell set_load} {
+    rename $command sdc_$command
+    proc $command {args} {}
+  }
   read_sdc $::env(SDC_func)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
@@ -50,8 +56,73 @@ if {$::env(VIEW_STEP) eq "model"} {
 
 } else {
 
-  # Abstract, netlist and parasitics
-  write_abstract_lef -bloat_occupied_layers $view_dir/nlc.lef
+  # Abstract
+  # The writer blocks every layer in use over the whole outline. The chip
+  # places the fuse bank in the keep-out, so we rewrite the obstructions
+  # without it on every layer that the floorplan keeps free there (M1 to M7
+  # by obstruction, the implants by the placement blockage). M8 and M9 stay
+  # whole, because the block's straps cross the keep-out.
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set holes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend holes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+
+  proc cut {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set pieces {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+        lappend pieces $rect
+        continue
+      }
+      set low [expr {max($y0, $hy0)}]
+      set high [expr {min($y1, $hy1)}]
+      if {$y0 < $hy0} { lappend pieces [list $x0 $y0 $x1 $hy0] }
+      if {$hy1 < $y1} { lappend pieces [list $x0 $hy1 $x1 $y1] }
+      if {$x0 < $hx0} { lappend pieces [list $x0 $low $hx0 $high] }
+      if {$hx1 < $x1} { lappend pieces [list $hx1 $low $x1 $high] }
+    }
+    return $pieces
+  }
+
+  write_abstract_lef -bloat_occupied_layers $view_dir/nlc.lef.tmp
+  set channel [open $view_dir/nlc.lef.tmp]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+    error "the abstract has no obstruction section"
+  }
+  set section [string range $text {*}$span]
+  set obstructions "\n  OBS\n"
+  foreach layer [regexp -all -inline {LAYER \S+} $section] {
+    set name [lindex $layer 1]
+    set tech_layer [[ord::get_db_tech] findLayer $name]
+    set layer_holes [expr {[$tech_layer getType] eq "IMPLANT" ? $blockages : ([dict exists $holes $name] ? [dict get $holes $name] : {})}]
+    set rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach hole $layer_holes {
+      set rects [cut $rects $hole]
+    }
+    append obstructions "    LAYER $name ;\n"
+    foreach rect $rects {
+      append obstructions "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $micron}]}]] ;\n"
+    }
+  }
+  append obstructions "  END\n"
+  set channel [open $view_dir/nlc.lef w]
+  puts -nonewline $channel [string replace $text {*}$span $obstructions]
+  close $channel
+  file delete $view_dir/nlc.lef.tmp
+
+  # Netlist and parasitics
   file copy -force $::env(FINAL_NETLIST) $view_dir/nlc.v
   file copy -force $::env(FINAL_SPEF) $view_dir/nlc.spef
   read_sdc $::env(SDC_func)

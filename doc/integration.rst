@@ -1,0 +1,318 @@
+==============================
+Madrona-NLC: integration notes
+==============================
+
+``nlc`` is the background nonlinearity estimator of one ADC channel. The
+chip has eight channels, so it places eight copies of this hard macro, each
+with its west edge against its channel's ADC back end and its east edge
+towards the AXI4-Lite fabric and the test controller. Inside, the block is
+one flat level in ASAP7 with 22 SRAM macros, built for 1.1 GHz at SS
+(0.63 V, 100 C).
+
+The block is not signed off yet. Every figure below comes from post-3, the
+last whole ``make signoff`` run, unless a row says otherwise. The open items
+are listed at the end.
+
+Hand-off set
+============
+
+``make handoff`` collects the set into ``build/nlc/handoff`` from one final
+database and one checkout, and ``make signoff`` runs it after the clock
+targets. Name the run on the command line (``make handoff HANDOFF_RUN=post-4``)
+so that the manifest carries it.
+
+====================== ================================================================
+file                   contents
+====================== ================================================================
+``nlc.gds``            layout, standard cells merged, the SRAM macros as empty cells
+                       (the kit has no layout for them)
+``nlc.lef``            abstract: outline, pins, supply straps and obstructions
+``nlc_SS.lib``,        timing models of functional mode at SS, TT and FF, each written
+``nlc_TT.lib``,        in a session with its corner alone
+``nlc_FF.lib``
+``nlc.v``              final netlist, without taps, end caps, fill or supply pins
+``nlc.spef``           extracted parasitics of the final database
+``nlc_func.sdc``,      constraints of each mode as the block was timed, with the
+``nlc_shift.sdc``      reference pins of the port delays
+``port_budgets.txt``   port budgets in ps, derived from the two SDC files
+``pin_order.txt``      every signal pin with its edge, layer and centre in um
+``scan_chains.txt``    every scan chain in shift order, with the inversion of each flop
+``skew_schedule.csv``  each SRAM clock offset with its reason, intended and routed
+                       latency at SS and FF
+``model_check.txt``    the SS model against the block's own timing, port by port
+``manifest.txt``       commit, run, database and a sha256 of every file
+====================== ================================================================
+
+The platform's OpenRCX rules hold a single extraction corner, so there is one
+``nlc.spef`` and it serves SS, TT and FF alike. The manifest records the
+sha256 of the final database, which is the one that the sign-off record
+lists among its inputs, so the set can be matched to its sign-off run.
+
+Outline and keep-out
+====================
+
+The outline is a rectangle of 256.608 x 160.380 um with its origin at the
+lower left corner (``FOREIGN nlc 0 0`` and no ``ORIGIN`` offset in the
+abstract). The rows sit 0.54 um inside the outline on every side. The block
+is meant to be placed R0, which puts the pins and the keep-out on the edges
+named here.
+
+The ADC trim fuse bank of the channel sits in a keep-out of 30 x 24 um,
+centred on the north edge, which the chip floorplan fixes there. It spans
+x = 113.304 to 143.304 um and y = 136.380 to 160.380 um. The block has no
+cells and no M1 to M7 shapes in it, and its M8 and M9 supply straps cross it.
+
+The abstract obstructs M1 to M7 and the implant layers everywhere except in
+the keep-out, and M8 and M9 over the whole outline. The outline itself stays
+a rectangle, because the ASAP7 technology LEF has no overlap layer, so the
+chip floorplan must allow the fuse bank to overlap the block's outline in
+that box.
+
+Pins
+====
+
+Every signal pin is on M4, on the west or the east edge, 0.096 um deep and
+0.024 um wide. The order is from north to south. ``pin_order.txt`` gives the
+exact centre of each pin.
+
+==== =========================================================== ==================
+edge pins, north to south                                        y of centres (um)
+==== =========================================================== ==================
+west adc_valid, adc_ready, adc_data[0] to adc_data[111]          158.844 to 42.636
+west clk_core, clk_cfg                                           41.628, 40.572
+west coef_ready, coef_valid, coef_data[0] to coef_data[35]       39.564 to 1.500
+east s_axi_awvalid, s_axi_awready, s_axi_awaddr[0] to [11],      124.908 to 93.036
+     s_axi_wvalid, s_axi_wready, s_axi_wstrb[0] to [3],
+     s_axi_wdata[0] to [31]
+east s_axi_bvalid, s_axi_bready, s_axi_bresp[0] to [1],          92.412 to 59.244
+     s_axi_arvalid, s_axi_arready, s_axi_araddr[0] to [11],
+     s_axi_rvalid, s_axi_rready, s_axi_rresp[0] to [1],
+     s_axi_rdata[0] to [31]
+east irq, rst_cfg_n, rst_core_n, test_mode, clk_scan, scan_en    58.620 to 55.500
+east scan_in[i] and scan_out[i] in pairs, i = 0 to 15            54.876 to 35.484
+==== =========================================================== ==================
+
+Bus bits run in ascending order from north to south. West pins are about
+1 um apart and east pins 0.624 um apart.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, with 12 vertical M9 straps each,
+1.6 um wide and running from y = 0.531 to 159.849 um. VSS straps start at
+x = 5.14 um and VDD straps at x = 8.34 um, both on a 21.6 um pitch. The chip
+grid connects to these straps. The block's own M8 and M9 carry only power,
+so the chip must not route over the block on those layers.
+
+The specification allows 2.5% static drop on each rail. That limit covers
+the block from its M9 pins to its cells, and the chip's drop from the pads
+to those pins adds to it, so the chip must keep its own share within its
+total budget less 2.5%. On post-3 the block used 2.25% on VDD (15.8 mV of
+0.7 V at TT) and 1.83% on VSS (12.8 mV), with 98.7 mW in the sustained
+workload and the SRAM powers of the specification.
+
+Clocks
+======
+
+============ ========= ================================= =========================
+clock        period    source                            mean arrival at flops,
+                                                         SS / FF (post-3)
+============ ========= ================================= =========================
+clk_core     909 ps    ADC clock divider                 384.7 / 247.3 ps
+clk_cfg      1,818 ps  same divider, divided by two,     362.4 / 233.3 ps
+                       edge-aligned with clk_core
+clk_scan     10 ns     test controller, shift mode only  546.1 / 349.0 ps
+============ ========= ================================= =========================
+
+clk_cfg is divided by two from the source of clk_core and its rising edges
+coincide with every other rising edge of clk_core. The block times the paths
+between the two as synchronous, with both pins at the same time. Any skew
+that the chip adds between the two pins comes straight off those paths. On
+post-3, clk_cfg may arrive up to 17.1 ps after clk_core (hold from clk_core
+to clk_cfg at FF) and up to 23.9 ps before it (hold from clk_cfg to
+clk_core at FF). We measured these with the functional SDC on the final
+database, with the pins edge-aligned.
+
+The eight channels must have their clk_core flops aligned. Every copy of the
+block has the same internal tree, so the chip balances the eight clk_core
+pins to one arrival, and the eight clk_cfg pins to the same. A clock tree
+tool that balances to the flops can take the block's insertion from the
+timing model (``min_clock_tree_path`` and ``max_clock_tree_path`` on
+clk_core, 277.2 and 429.2 ps at SS, which include the SRAM pins scheduled
+early). The specification budgets at most 350 ps from the pin to the flops
+without an offset. post-3 needs 384.7 ps on average at SS (419.4 ps at the
+latest flop), so the chip's paths to and from the channel see the clk_core
+flops 35 ps later than planned.
+
+clk_scan is asynchronous to both functional clocks and is used for shifting
+only. It reaches every flop through the clock muxes at the two functional
+roots when test_mode is high.
+
+Port budgets
+============
+
+The port delays of both modes count from the clock's mean arrival at the
+block's own flops, not from the clock pin. The written SDC files name a
+reference register for each clock (``u_solver.accumulator[33]_reg/CLK`` for
+clk_core, ``active_map[253]_reg/CLK`` for clk_cfg and ``sum_c[14]_reg/CLK``
+for clk_scan), whose arrival is nearest that mean. For example, an adc_data
+word that the back end launches on one clk_core edge must reach the pins no
+later than 320 ps after that edge reaches the block's flops, which is
+704.7 ps after the edge at the clk_core pin at SS on post-3. It must also
+not reach them before that edge does.
+
+===== =================================== ======== ============= ========= ========= =======
+mode  ports                               clock    external max  external  internal  load
+                                                   (ps)          min (ps)  max (ps)  (fF)
+===== =================================== ======== ============= ========= ========= =======
+func  adc_data, adc_valid, coef_ready     clk_core 320           0         564
+func  adc_ready, coef_data, coef_valid    clk_core 365           0         519       5
+func  AXI4-Lite inputs                    clk_cfg  1,000         0         793
+func  AXI4-Lite outputs, irq              clk_cfg  910           0         883       10
+func  rst_core_n, rst_cfg_n, scan_in      none     909 to the    no hold
+                                                   first flop
+shift every data input, scan_en           clk_scan 4,000         0         5,975
+shift every output                        clk_scan 4,000         0         5,975     5 or 10
+shift rst_core_n, rst_cfg_n               none     909 to the    no hold
+                                                   first flop
+===== =================================== ======== ============= ========= ========= =======
+
+External is the delay outside the block that the chip must meet, and internal
+is what the block keeps for itself, the period less the external delay and
+the 25 ps setup uncertainty. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R``. West outputs see 5 fF, because the back end abuts,
+and every other output 10 fF. ``port_budgets.txt`` lists every port.
+
+The timing models cover functional mode, and shift mode is given by its SDC
+and the netlist. The models leave the SDC's drivers and loads out, so the
+chip's own drivers and loads apply. They also carry no on-chip variation. With the
+block's 5% derate at SS, setup at the ports grows by 22 to 34 ps, hold by 23
+to 29 ps and clock to output by 27 to 37 ps (post-3, ``model_check.txt``).
+The model's setup and hold values are timing checks, which a cell-delay
+derate leaves alone, so the chip must add that margin at the ports.
+
+Resets
+======
+
+rst_core_n and rst_cfg_n are active low and asynchronous at the pin. Each
+passes a two-stage synchroniser in its own domain, so the block's logic sees
+a synchronous reset that asserts within three cycles of the pin falling and
+releases within three cycles of it rising. The pins are timed with at most
+909 ps to the first synchroniser stage and no hold check.
+
+=========== =================== ===================================================
+reset       minimum low time    clears
+=========== =================== ===================================================
+rst_core_n  8 clk_core cycles   the datapath control, the coefficient port and the
+                                core counters (SRAM contents are never reset)
+rst_cfg_n   4 clk_cfg cycles    every register, the AXI4-Lite port and irq
+=========== =================== ===================================================
+
+The two resets are independent. What a reset of one domain alone does is
+given in the plan (Madrona-NLC nonlinearity estimator: plan, section
+Resets). In test mode the synchronisers run on clk_scan, so a reset takes
+effect only on clk_scan edges and its low time counts in clk_scan cycles.
+
+Modes and scan
+==============
+
+=========== =========== ==================== =========================================
+mode        test_mode   scan_en              clocks
+=========== =========== ==================== =========================================
+functional  0           0                    clk_core and clk_cfg
+shift       1           1 shifts, 0 captures clk_scan on both functional roots
+=========== =========== ==================== =========================================
+
+Both pins are static in functional mode. In shift mode scan_en is timed as a
+data input against clk_scan. The chains are muxed-D and each stays inside one
+functional clock tree. scan_out[i] is the last flop of chain i gated with
+scan_en, so it is low in functional mode.
+
+======================== =========== ==========
+chains                   clock tree  flops
+======================== =========== ==========
+0, 1, 3, 4, 6 to 9,      clk_core    594 each
+11 to 14
+5, 10, 15                clk_core    595 each
+2                        clk_cfg     679
+======================== =========== ==========
+
+The 16 chains hold 9,592 flops, so a full load takes 679 shifts. The scan
+flop of ASAP7 (``SDFH``) has only an inverted output, so every flop stores
+the complement of what the flop before it holds. The flop at position p of
+a chain (0 at scan_in) holds the bit shifted in when p is even and its
+complement when p is odd, and a chain of odd length (2, 5, 10 and 15)
+delivers the complement of the shifted bits at scan_out. ``scan_chains.txt``
+lists every flop with its position and this inversion. On post-3 a shift
+simulation of the final netlist passed through all 16 chains.
+
+Skew schedule
+=============
+
+Every SRAM clock pin is scheduled 60 ps early at SS, which covers the
+macros' 50 ps input hold and gives their reads more of the cycle. The offset
+is scaled with the tree to 38.6 ps at FF. No flop has an offset. The
+intended latency is the mean of the clk_core flops plus the offset.
+
+=============================== ===== =============== ============== ==============
+SRAM clock pins                 pins  intended SS /   routed SS      routed FF
+                                      FF (ps)         (ps)           (ps)
+=============================== ===== =============== ============== ==============
+capture buffers A and B         2     324.7 / 208.7   289.5 to 290.3 178.5 to 179.0
+window                          1     324.7 / 208.7   320.2          181.1
+FFT stage 1 delay line          2     324.7 / 208.7   318.2 to 330.1 195.0 to 202.7
+FFT stages 2 to 4 delay lines   3     324.7 / 208.7   296.9 to 300.8 184.1 to 184.5
+spectrum banks 0 and 1          6     324.7 / 208.7   289.2 to 290.5 178.8 to 183.2
+accumulator bank 0, rclk, wclk  8     324.7 / 208.7   321.4 to 324.9 202.7 to 206.5
+accumulator bank 1, rclk, wclk  8     324.7 / 208.7   301.2 to 302.6 189.7 to 191.1
+=============================== ===== =============== ============== ==============
+
+``skew_schedule.csv`` gives every pin in both modes with its written reason.
+The specification allows 15 ps between intended and routed latency, and
+post-3 misses that by up to 35.5 ps early at SS. An early SRAM clock eases
+hold at the macros and costs setup on the paths that they capture, which is
+inside the block and already counted in its slack.
+
+SRAM timing views
+=================
+
+The SRAM macros have typical timing views only. The block times them at
+every corner with those views and a 10% derate in place of 5%. Every slack
+on a path that starts or ends at an SRAM is therefore an estimate, and so is
+every figure of the timing models that such a path sets.
+
+Not signed off
+==============
+
+These items stand open in the sign-off list, with their post-3 figures.
+
+===================== ================================ ===============================
+item                  post-3                           required
+===================== ================================ ===============================
+setup at SS, func     -10.5 ps on 19 of 21,212         0 ps or more
+                      endpoints, inside the
+                      cross-spectrum unit
+clk_core insertion    384.7 ps mean, 419.4 ps max at   350 ps at most
+                      SS
+skew schedule         routed up to 35.5 ps early at    within 15 ps
+                      SS, 30.2 ps at FF
+electrical            clk_scan and test_mode reach     0.32 ns slew at most, and a
+                      the west clock muxes with        buffer on every port
+                      0.51 ns edges, and scan_en and
+                      the 16 scan_out ports have no
+                      port buffer
+rtl                   s_axi_wready unmatched, and      every output and next state of
+                      2,123 of 7,960 next states       the netlist matches the RTL
+                      differ
+===================== ================================ ===============================
+
+The setup miss is inside the block and does not change the port budgets. The
+insertion affects the chip as described under Clocks. The slow test-mode
+edges affect shift only.
+
+The abstract and the timing models of post-3 were written before two fixes
+to the view script, so they should be taken from the next run's hand-off.
+In post-3's abstract the keep-out is obstructed on M1 to M7 like the rest of
+the block, and M8 and M9 are left open along a 0.181 um strip at the south
+edge. In post-3's models the SDC's 5 or 10 fF port load is counted twice, so
+clock to output is 8 to 16 ps too slow at SS.

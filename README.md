@@ -106,8 +106,8 @@ register-file read enables in accumulator bank 1 whose data is never selected.
 ## Building
 
 The project needs the tools installed on the build machine: `signoff` (the
-sign-off command, in `/opt/signoff`), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+sign-off command, in `/opt/signoff`), Yosys with read_slang, OpenROAD and its
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make and Python 3 with numpy and
 pytest.
 
@@ -116,21 +116,26 @@ pytest.
 | `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
 | `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three hours) |
+| `make handoff` | the hand-off set of the final database in `build/nlc/handoff`, with its abstract and timing model checked (about a minute and a half once the views are built) |
 | `make layout_image` | the picture above, from the final database |
 
-`build/` holds every output and is never committed. The hand-off set of
-`make signoff` is `build/nlc/final.gds`, the final netlist `build/nlc/final.v`,
-the pin order `build/nlc/pin_order.txt`, and in `build/nlc/views/` the LEF
-abstract, a Liberty timing model for each of SS, TT and FF (each written in a
-session with its corner alone), the SPEF, an SDC for each mode and the skew
-schedule with its intended and routed latencies. They come from post-3,
-which is not signed off.
+`build/` holds every output and is never committed. `make handoff`, which
+`make signoff` runs after the targets, collects the hand-off set of one final
+database into `build/nlc/handoff`: the GDS, the LEF abstract, a Liberty
+timing model for each of SS, TT and FF, the final netlist, the SPEF, the SDC
+of each mode, the port budgets, the pin order, the scan chains, the skew
+schedule with its intended and routed latencies, a comparison of the SS
+model with the block's own timing, and a manifest with the commit, the run
+and a sha256 for every file. The integration notes describe the set for the
+chip team. The abstract and the models of post-3 came before two fixes in
+`flow/views.tcl` (the keep-out left open in the abstract, and the port loads
+counted once in the models), so no hand-off set stands yet.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification), the interface, the design review |
+| `doc/` | the plan (specification), the interface, the design review, the integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model and the scenario generator |
 | `tb/` | the top-level testbench and the macro models |
