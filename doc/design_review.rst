@@ -72,3 +72,69 @@ S6   Queued records delay an update by three records, serious  STEP_K holds at l
      so the loop err[n] = err[n-1] - err[n-3] / 2^k            plan states the delay.                                (clamp); model test_model.py
      diverges at k = 0.
 ==== ================================================ ======== ===================================================== ===========================
+
+Reset tests
+===========
+
+The requirements ask for each reset alone and both together at the minimum
+length of the plan's reset table, in mid-traffic, from a random start state
+and in every cycle of a transfer between the clocks, and for an access in the
+first cycle after each reset. We checked these cases against the testbench
+one by one. All of them run in ``+test=resets``, apart from both resets at
+power-up, which every other run does. The bench holds a reset pin low for
+exactly eight clk_core edges, which are four clk_cfg edges, so every reset
+below is at the minimum unless the table gives another length.
+
+A transfer between the clocks is one of the exchanges of the plan (section
+Stream timing, Registers and core): a window access (win_req and win_ack), a
+COMMIT (commit_toggle), and a core event on its way into IRQ_STATUS. The bench
+uses ABORT as the event, because a single beat raises it. Each sweep starts
+the reset in every clk_core cycle from eight cycles before the access to two
+cycles after the twelve of a window write, so the start and the end of the
+reset each fall in every cycle of the transfer.
+
+============================================== =========================================== =========
+case                                           where it runs (step of ``resets``)          outcome
+============================================== =========================================== =========
+rst_core_n alone during a fill and a transform core alone, mid-fill and mid-transform      pass
+rst_cfg_n alone, cutting a read while a record cfg alone while a record is in flight       pass
+is in flight and beats go on
+both during a transform                        both together while a record is in flight   pass
+rst_core_n alone from the power-up state, the  power-up of ``resets``                      pass, new
+cfg domain running from its own start
+rst_cfg_n alone from the power-up state        power-up of ``resets``                      pass, new
+both from the power-up state                   power-up of every other run                 pass, new
+each alone and both from a random state of     ``random_state_reset``                      pass, new
+traffic (beats with gaps and splices, register
+and window accesses, cut in a random cycle)
+window write and read, every cycle, core alone ``window_sweep``                            pass
+window write and read, every cycle, cfg alone  ``window_sweep``                            pass
+window write and read, every cycle, both       ``window_sweep``                            pass, new
+COMMIT, every cycle, each alone and both       ``commit_sweep``                            pass, new
+ABORT event, every cycle, each alone and both  ``event_sweep``                             pass, new
+beat in the first cycle after rst_core_n       core alone step, ``random_state_reset``     pass
+window write in the first cycle after          core alone step                             pass
+rst_core_n
+read in the first cycle after rst_cfg_n        long cfg reset of 40 cycles, and            pass
+                                               ``random_state_reset`` at the minimum (new)
+beat and read in the first cycle after both    both together step, ``random_state_reset``  pass
+============================================== =========================================== =========
+
+Rows marked new had no run before this check. Both resets at power-up were
+held for 17 clk_core cycles, above the minimum, and the window sweeps started
+the reset only at or after the access, so its end never fell in the first
+cycles of the handshake. The outcomes are those of the sign-off's bench check
+on the RTL, in which all 12 runs pass. The ``resets`` run simulates 187 us in
+about a second.
+
+On the RTL the simulator starts every register at 0, so the power-up rows see
+a known start there. Random starts come from the sign-off's gate simulation,
+which repeats every run on the synthesized and the final netlist from three
+random starts and from all ones, and which has not yet run with these rows.
+With the simulator's random initialisation of every register, the RTL passes
+``resets`` for 24 seeds, and every run for four seeds and from all ones.
+
+Each new row was seen to fail on a broken copy of the RTL: a COMMIT dropped
+while the core is in reset, an ABORT event held for one cycle, ABORT_COUNT
+without its reset, DROP_COUNT without its reset (from a random start only),
+and bvalid kept through a cfg reset.

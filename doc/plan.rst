@@ -430,6 +430,46 @@ tree and never ends on a synchroniser's first stage. scan_out is gated with
 scan_en, so it is low in func mode. The RTL has the scan ports, with scan_out
 tied low until the chains are stitched.
 
+Size and FFT length
+===================
+
+The requirements estimate the block at about 50,000 cells, over half of them
+in the FFT, and accept an FFT length of 256 to 1,024 after trial synthesis.
+The first synthesis of the full RTL (run synth-1, commit e670e77, in the run
+record Synthesis, section First synthesis of the full RTL) gave 69,342 cells
+in 9,049.1 um^2 at FFT_POINTS = 512, and the frozen netlist has 70,035 cells
+(runs place-2 and post-3). We therefore plan the block at about 70,000 cells
+and keep FFT_POINTS at 512.
+
+========== ================ ================ =================================
+FFT_POINTS cycles a record  bins for the map words in the first four delay
+                                             lines (the five macros hold 1,024)
+========== ================ ================ =================================
+256        11,520           128              360
+512        10,752           256              720
+1,024      9,216            512              1,440
+========== ================ ================ =================================
+
+A record of 2,048 samples holds 2,048 / (N/2) - 1 frames that overlap by
+half, and a frame set takes 3N cycles. At 256 points that is 15 frames and
+11,520 cycles, more than the 10,752 cycles a record may take. At 1,024 points
+the record is quicker, but the delay lines need 1,440 words where the macros
+hold 1,024 (a line of D values needs D/2 words before its loop registers are
+taken out).
+
+The band map settles the rest. A real frame of N samples at 8.8 GS/s has N/2
+bins from 0 to 4.4 GHz, spaced 8.8 GHz / N. At 512 points that is 256 bins
+of 17.19 MHz, one for each bit of the 256-bit map and one for each word of a
+spectrum macro, so bit 58 of the map selects the bin at 997 MHz. At 256
+points half of the map would select nothing, and at 1,024 points each bit
+would have to stand for two bins and the spectrum banks would need twice the
+words.
+
+The count also stays inside the sign-off's ceiling. The size check allows
+1.5 times the planned cells, which is 105,000 at 70,000 cells. The check
+reads its planned figure from the specification's limits, 100,000 cells, and
+so allows 150,000.
+
 Floorplan
 =========
 

@@ -1495,7 +1495,8 @@ module nlc_tb;
     source_flush();
   endtask
 
-  // Window access cut by a reset in every cycle of its handshake
+  // Window access cut by a reset in every cycle of its handshake. A negative offset starts the
+  // reset first, so that its end falls in each cycle of the access.
   task automatic window_sweep(input bit core, input bit cfg, input bit write, input int span);
     logic [31:0] old_word;
     logic [31:0] new_word;
@@ -1503,12 +1504,13 @@ module nlc_tb;
     logic [1:0]  resp;
     bit done;
     int address;
-    for (int offset = 0; offset <= span; offset++) begin
-      address = (offset * 37 + (write ? 11 : 5)) % 256;
+    for (int offset = -CORE_RESET_CYCLES; offset <= span; offset++) begin
+      address = ((offset + CORE_RESET_CYCLES) * 37 + (write ? 11 : 5)) % 256;
       old_word = window_shadow[address];
       new_word = $urandom;
       fork
         begin
+          core_wait(offset < 0 ? -offset : 0);
           if (write) begin
             axi_write(WINDOW_BASE + 12'(4 * address), new_word, 4'hF, resp, done);
           end else begin
@@ -1516,7 +1518,7 @@ module nlc_tb;
           end
         end
         begin
-          core_wait(offset);
+          core_wait(offset > 0 ? offset : 0);
           reset_pulse(core, cfg, CORE_RESET_CYCLES);
         end
       join
@@ -1547,6 +1549,207 @@ module nlc_tb;
     end
   endtask
 
+  function automatic string reset_name(input bit core, input bit cfg);
+    return core && cfg ? "core and cfg" : core ? "core" : "cfg";
+  endfunction
+
+  // COMMIT cut by a reset in every cycle from its write to the core's toggle detection
+  task automatic commit_sweep(input bit core, input bit cfg, input int span);
+    logic [31:0] map [8];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit done;
+    for (int offset = -CORE_RESET_CYCLES; offset <= span; offset++) begin
+      for (int i = 0; i < 8; i++) begin
+        map[i] = $urandom;
+        reg_write(MAP_BASE + 12'(4 * i), map[i]);
+      end
+      fork
+        begin
+          core_wait(offset < 0 ? -offset : 0);
+          axi_write(COMMIT, 32'h1, 4'hF, resp, done);
+        end
+        begin
+          core_wait(offset > 0 ? offset : 0);
+          reset_pulse(core, cfg, CORE_RESET_CYCLES);
+          note_reset(core, cfg);
+        end
+      join
+      axi_idle_inputs();
+      s_axi_bready = 1'b0;
+      core_wait(12);
+      $display("%s reset at cycle %0d of a COMMIT: %s", reset_name(core, cfg), offset,
+               done ? (resp == OKAY ? "OKAY" : "SLVERR") : "abandoned");
+      if (!cfg) begin
+        check(done && resp == OKAY, $sformatf("COMMIT with a core reset at cycle %0d: response %b", offset, resp));
+      end
+      for (int i = 0; i < 8; i++) begin
+        reg_read(ACTIVE_BASE + 12'(4 * i), data);
+        check(data == (cfg ? 32'h0 : map[i]),
+              $sformatf("ACTIVE%0d after a %s reset at cycle %0d of a COMMIT: %h, expected %h", i,
+                        reset_name(core, cfg), offset, data, cfg ? 32'h0 : map[i]));
+      end
+    end
+  endtask
+
+  // ABORT from the core cut by a reset in every cycle of its way into IRQ_STATUS. A cfg reset clears
+  // ENABLE, and a fill that it cuts restarts without an abort, so the bit can only survive a core reset.
+  task automatic event_sweep(input bit core, input bit cfg, input int span);
+    logic [31:0] count_before;
+    logic [31:0] count;
+    logic [31:0] flags;
+    int counted;
+    for (int offset = -CORE_RESET_CYCLES; offset <= span; offset++) begin
+      set_enable(1'b1);
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_read(ABORT_COUNT, count_before);
+      fork
+        begin
+          core_wait(offset < 0 ? -offset : 0);
+          send_abort();
+        end
+        begin
+          core_wait(offset > 0 ? offset : 0);
+          reset_pulse(core, cfg, CORE_RESET_CYCLES);
+          note_reset(core, cfg);
+        end
+      join
+      wait_source_idle();
+      core_wait(12);
+      reg_read(ABORT_COUNT, count);
+      reg_read(IRQ_STATUS, flags);
+      counted = core ? int'(count) : int'(count - count_before);
+      $display("%s reset at cycle %0d of an abort: ABORT_COUNT +%0d, IRQ_STATUS.ABORT %b", reset_name(core, cfg),
+               offset, counted, flags[3]);
+      check(counted == 0 || counted == 1, $sformatf("%s reset at cycle %0d of an abort: ABORT_COUNT went up by %0d",
+                                                    reset_name(core, cfg), offset, counted));
+      if (cfg) begin
+        check(!flags[3], $sformatf("%s reset at cycle %0d of an abort left IRQ_STATUS.ABORT set", reset_name(core, cfg),
+                                   offset));
+      end else if (counted == 1) begin
+        check(flags[3], $sformatf("core reset at cycle %0d of an abort: counted but IRQ_STATUS.ABORT clear", offset));
+      end
+      if (core && cfg) begin
+        check(counted == 0, $sformatf("both resets at cycle %0d of an abort: ABORT_COUNT %0d", offset, counted));
+      end
+    end
+    reg_write(IRQ_STATUS, 32'hF);
+  endtask
+
+  // One AXI access of a random kind. A reset may cut it, so the response is not judged.
+  int window_doubt;
+
+  task automatic random_access();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit done;
+    int address;
+    case ($urandom_range(6))
+      0: axi_write(CTRL, $urandom, 4'($urandom), resp, done);
+      1: axi_write(MAP_BASE + 12'(4 * $urandom_range(7)), $urandom, 4'hF, resp, done);
+      2: axi_write(COMMIT, 32'h1, 4'hF, resp, done);
+      3: axi_write($urandom_range(1) ? IRQ_STATUS : IRQ_ENABLE, $urandom, 4'hF, resp, done);
+      4: begin
+        address = $urandom_range(255);
+        data = $urandom;
+        window_doubt = address;
+        axi_write(WINDOW_BASE + 12'(4 * address), data, 4'hF, resp, done);
+        if (done && resp == OKAY) begin
+          window_shadow[address] = data;
+        end
+        if (done) begin
+          window_doubt = -1;
+        end
+      end
+      5: axi_read(WINDOW_BASE + 12'(4 * $urandom_range(255)), data, resp, done);
+      default: axi_read(12'(4 * $urandom_range(31)), data, resp, done);
+    endcase
+  endtask
+
+  // Beats with random gaps and splices and random register traffic, cut by a reset at its minimum
+  // length in a random cycle. A beat and an access wait through the reset for its first cycle.
+  task automatic random_state_reset(input bit core, input bit cfg);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit done;
+    bit stop;
+    bit held;
+    int beats;
+    int cut;
+    int address;
+    record_t info;
+    repeat (10) begin
+      beats = $urandom_range(1, 320);
+      source_queue.push_back(segment_t'{$urandom_range(1024 - beats), beats, $urandom_range(2)});
+    end
+    cut = $urandom_range(300, 2500);
+    stop = 1'b0;
+    held = 1'b0;
+    window_doubt = -1;
+    fork
+      begin
+        while (!stop) begin
+          random_access();
+        end
+        wait (held);
+        address = (window_doubt + 1) % 256;
+        if (core && !cfg) begin
+          axi_read(WINDOW_BASE + 12'(4 * address), data, resp, done);
+        end else begin
+          axi_read(CTRL, data, resp, done);
+        end
+      end
+      begin
+        core_wait(cut);
+        stop = 1'b1;
+        reset_pulse(core, cfg, CORE_RESET_CYCLES);
+        note_reset(core, cfg);
+        first_accept_after_reset = -1;
+      end
+      begin
+        core_wait(cut + 6);
+        held = 1'b1;
+        source_flush();
+        send_block(1);
+      end
+    join
+    core_wait(6);
+    $display("%s reset %0d cycles into random traffic", reset_name(core, cfg), cut);
+
+    // the access that waited
+    if (core && !cfg) begin
+      check(done && (resp == SLVERR || (resp == OKAY && data == window_shadow[address])),
+            $sformatf("window read across a core reset from random traffic: %h %b, expected %h", data, resp,
+                      window_shadow[address]));
+    end else begin
+      check(done && resp == OKAY && data == CTRL_RESET,
+            $sformatf("read across a %s reset from random traffic: %h %b", reset_name(core, cfg), data, resp));
+    end
+    if (core) begin
+      check(first_accept_after_reset >= 1 && first_accept_after_reset <= 5,
+            $sformatf("first beat after a core reset from random traffic accepted at edge %0d",
+                      first_accept_after_reset));
+    end
+    check_reset_values(core, cfg, {reset_name(core, cfg), " reset from random traffic"});
+
+    // a record of random settings may still be in flight, and then one exact record
+    if (window_doubt >= 0) begin
+      reg_write(WINDOW_BASE + 12'(4 * window_doubt), window_shadow[window_doubt]);
+    end
+    restore_window();
+    if (cfg) begin
+      reg_write(IRQ_ENABLE, IRQ_UPDATE | IRQ_REJECT | IRQ_DROP);
+    end else begin
+      setup(0, 4);
+    end
+    drain();
+    setup(0, 4);
+    send_block(2);
+    check_next_record(info);
+    check(info.loaded && info.line == 512, {"record after a ", reset_name(core, cfg), " reset from random traffic"});
+    drain();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1555,7 +1758,7 @@ module nlc_tb;
     longint start;
     int span;
     load_case("resets");
-    check_reset_values(1'b1, 1'b1, "power-up reset");
+    check_reset_values(1'b1, 1'b1, "each reset alone from the power-up state");
     setup(0, 4);
 
     // core alone, mid-fill and mid-transform; a beat waits for the first cycle after it
@@ -1691,6 +1894,8 @@ module nlc_tb;
     $display("window write takes %0d cycles", span - 2);
     window_sweep(1'b1, 1'b0, 1'b1, span);
     window_sweep(1'b1, 1'b0, 1'b0, span);
+    window_sweep(1'b1, 1'b1, 1'b1, span);
+    window_sweep(1'b1, 1'b1, 1'b0, span);
     window_sweep(1'b0, 1'b1, 1'b1, span);
     window_sweep(1'b0, 1'b1, 1'b0, span);
 
@@ -1702,6 +1907,25 @@ module nlc_tb;
     send_block(3);
     check_next_record(info);
     check(info.loaded && info.line == 768, "record after the sweep");
+    drain();
+
+    // every cycle of a COMMIT, and of an abort on its way to IRQ_STATUS
+    commit_sweep(1'b1, 1'b0, span);
+    commit_sweep(1'b1, 1'b1, span);
+    commit_sweep(1'b0, 1'b1, span);
+    event_sweep(1'b1, 1'b0, span);
+    event_sweep(1'b1, 1'b1, span);
+    event_sweep(1'b0, 1'b1, span);
+    setup(0, 4);
+    send_block(0);
+    check_next_record(info);
+    check(info.loaded && info.line == 0, "record after the COMMIT and abort sweeps");
+    drain();
+
+    // each reset alone and both from a random state of traffic
+    random_state_reset(1'b1, 1'b0);
+    random_state_reset(1'b1, 1'b1);
+    random_state_reset(1'b0, 1'b1);
   endtask
 
   task automatic send_abort();
@@ -2170,8 +2394,10 @@ module nlc_tb;
     armed = 1'b0;
     axi_stall = 0;
     watchdog_cycles = 400000;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
     rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_cfg_n = test_name == "resets";
     adc_valid = 1'b0;
     adc_data = '0;
     coef_ready = 1'b1;
@@ -2222,22 +2448,26 @@ module nlc_tb;
     foreach (window_shadow[i]) window_shadow[i] = 32'h0;
     forget_core();
     forget_cfg();
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "closed_loop": watchdog_cycles = 200000;
       "gaps": watchdog_cycles = 250000;
       "axi": watchdog_cycles = 60000;
+      "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
 
-    // both resets from whatever state power-up gave
-    core_wait(16);
+    // Both resets at their minimum length from whatever state power-up gave. The resets run takes
+    // them one at a time instead, the core first while the cfg domain runs from its own start.
+    core_wait(CORE_RESET_CYCLES - 1);
     armed = 1'b1;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     core_wait(8);
+    if (test_name == "resets") begin
+      reset_pulse(1'b0, 1'b1, 2 * CFG_RESET_CYCLES);
+      core_wait(8);
+    end
 
     case (test_name)
       "workload": run_workload();
