@@ -30,6 +30,10 @@ proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -131,10 +135,54 @@ proc group_arrival {members scene} {
   return [mean [lmap member $members {arrival [lindex $member 0] $scene}]]
 }
 
-# Errors of the taps on the routed wires
-# Extraction drops the router's patches from the database in memory, so the
-# taps are measured in a session of their own, which writes nothing back.
-# The tree stage's estimates put the long SRAM taps up to 35 ps late.
+# SRAM clock taps
+# The cell that drives each macro's clock pins is tried in each size of its
+# family on the extracted wires, which a change of size leaves valid, and
+# the size that gives the smallest of the larger SS and FF errors is kept.
+# While a tap is still off, the cells ahead of it that serve the taps alone
+# are tried in the same way, up to four stages.
+# The two corners are weighed together, because a tap that is mostly cells
+# speeds up at FF more than the flops' mean does. Extraction drops the
+# router's patches from the database in memory, so this session writes only
+# the sizes, and the next one applies them to the routed database.
+proc tap_cost {members ss_target ff_target} {
+  set ss_now [expr {[group_arrival $members ss_func] - $ss_target}]
+  set ff_now [expr {[group_arrival $members ff_func] - $ff_target}]
+  return [list [expr {max(abs($ss_now), abs($ff_now))}] $ss_now $ff_now]
+}
+
+# Sizes of a driver's family in its own flavour
+proc family {master_name} {
+  if {![regexp {^(BUF|ICG)x[0-9a-z]+_ASAP7_75t_(\w+)$} $master_name -> kind flavour]} {
+    return {}
+  }
+  set sizes [expr {$kind eq "BUF" ? {24 16f 12f 12 10 8 6f 5 4f 4 3 2} : {5 4 3 2}}]
+  return [lmap size $sizes {format "%sx%s_ASAP7_75t_%s" $kind $size $flavour}]
+}
+
+# The cell that drives a tap net, where it belongs to the tap alone: a macro
+# driver, a repeater, a tuning buffer, or a gate that clocks no flop
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^clk(macro|repeat|skew)} [$inst getName]]} {
+      return $inst
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock] && ![regexp {^clk(macro|repeat|skew)} [$load_inst getName]]} {
+        return ""
+      }
+    }
+    return $inst
+  }
+  return ""
+}
+
 if {$::env(ECO_STEP) eq "measure"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -147,25 +195,100 @@ if {$::env(ECO_STEP) eq "measure"} {
   set ss_mean [flop_mean ss_func]
   set ff_mean [flop_mean ff_func]
   set scale [expr {$ff_mean / $ss_mean}]
-  set channel [open $::env(ECO_ERRORS) w]
+  puts [format "clk_core flop mean %.1f ps at SS, %.1f ps at FF" $ss_mean $ff_mean]
+
+  set sizes [open $::env(ECO_SIZES) w]
+  set targets {}
+  set before_errors {}
   dict for {key members} $groups {
     set offset [lindex $members 0 1]
-    set ss_error [expr {[group_arrival $members ss_func] - ($ss_mean + $offset)}]
-    set ff_error [expr {[group_arrival $members ff_func] - ($ff_mean + $offset * $scale)}]
-    puts $channel [list $key $ss_error $ff_error]
+    dict set targets $key [list [expr {$ss_mean + $offset}] [expr {$ff_mean + $offset * $scale}]]
+    dict set before_errors $key [tap_cost $members {*}[dict get $targets $key]]
+  }
+
+  # Two passes, because taps share repeaters and gates, and a later tap's
+  # sizes move an earlier one.
+  set chosen {}
+  foreach pass {1 2} {
+    dict for {key members} $groups {
+      set cost [tap_cost $members {*}[dict get $targets $key]]
+      set net [[sta::sta_to_db_pin [sta::find_pin [lindex $members 0 0]]] getNet]
+      for {set level 0} {$level < 4 && [lindex $cost 0] > 5.0} {incr level} {
+        set driver [tap_driver $net]
+        if {$driver eq ""} break
+        set first [[$driver getMaster] getName]
+        set best [concat $cost $first]
+        foreach master [family $first] {
+          $driver swapMaster [[ord::get_db] findMaster $master]
+          set trial [tap_cost $members {*}[dict get $targets $key]]
+          if {[lindex $trial 0] < [lindex $best 0] - 0.5} {
+            set best [concat $trial $master]
+          }
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $best 3]]
+        set cost [lrange $best 0 2]
+        if {[lindex $best 3] ne $first} {
+          puts $sizes [list [$driver getName] [lindex $best 3]]
+          dict lappend chosen $key "[$driver getName] [lindex $best 3]"
+        }
+        set input [expr {[string match ICG* $first] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+      }
+    }
+  }
+
+  set channel [open $report_dir/eco_taps.txt w]
+  puts $channel [format "%-64s %6s %9s %9s %9s %9s  %s" group offset "SS error" "FF error" "SS after" "FF after" "new sizes"]
+  dict for {key members} $groups {
+    set start [dict get $before_errors $key]
+    set cost [tap_cost $members {*}[dict get $targets $key]]
+    set sized [expr {[dict exists $chosen $key] ? [join [dict get $chosen $key] ", "] : ""}]
+    puts $channel [format "%-64s %6d %+9.1f %+9.1f %+9.1f %+9.1f  %s" $key [lindex $members 0 1] \
+      [lindex $start 1] [lindex $start 2] [lindex $cost 1] [lindex $cost 2] $sized]
   }
   close $channel
+  close $sizes
+
+  # Late clock leaves
+  # A clk_core leaf buffer whose flops arrive later than the limit at SS
+  # gets a twin on the same input, which takes the half of its flops that
+  # lie farthest from it. The leaf stage then drives half the load and half
+  # the wire.
+  set twins [open $::env(ECO_TWINS) w]
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[offset_of $name] ne ""} continue
+    set time [arrival $name ss_func]
+    if {$time eq "" || $time <= $::env(ECO_LEAF_LIMIT)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict set leaves [[$driver getInst] getName] 1
+      }
+    }
+  }
+  foreach leaf [dict keys $leaves] {
+    set inst [$block findInst $leaf]
+    lassign [$inst getLocation] leaf_x leaf_y
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
+    }
+    set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {![llength $far]} continue
+    set x [um [expr {round([mean [lmap load $far {lindex $load 2}]])}]]
+    set y [um [expr {round([mean [lmap load $far {lindex $load 3}]])}]]
+    puts $twins [list $leaf $x $y [lmap load $far {lindex $load 0}]]
+  }
+  close $twins
+  puts "late clock leaves: [dict size $leaves]"
+
   file delete $report_dir/eco_route.spef
-  puts [format "clk_core flop mean %.1f ps at SS, %.1f ps at FF" $ss_mean $ff_mean]
   exit
 }
-
-set errors {}
-set channel [open $::env(ECO_ERRORS)]
-while {[gets $channel line] >= 0} {
-  dict set errors [lindex $line 0] [lrange $line 1 2]
-}
-close $channel
 
 # Edits from here on are timed on the global routes, with the edited nets
 # routed again incrementally.
@@ -179,110 +302,61 @@ foreach net [$block getNets] {
     format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
+
+global_route -start_incremental
+
+# Tap driver sizes from the measurement
+set channel [open $::env(ECO_SIZES)]
+while {[gets $channel line] >= 0} {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $channel
+
+# Twins of the late clock leaves
+set channel [open $::env(ECO_TWINS)]
+while {[gets $channel line] >= 0} {
+  lassign $line leaf x y pins
+  set inst [$block findInst $leaf]
+  set twin [odb::dbInst_create $block [$inst getMaster] ${leaf}_twin]
+  $twin setLocation [dbu $x] [dbu $y]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${leaf}_twin_net]
+  $net setSigType CLOCK
+  [$twin findITerm Y] connect $net
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> load_name terminal
+    set iterm [[$block findInst $load_name] findITerm $terminal]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+close $channel
+
+# The twins' nets need global routes before any estimate.
+global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
 summary estimated
 
 # The resizer legalises each buffer that it inserts, which needs the
-# placer's grid. It is built by a placement in which nothing can move.
+# placer's grid. It is built by a placement in which only the resized tap
+# drivers and the twins can move.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
-}
-
-# SRAM clock taps
-# Tuning buffers that the tree stage put in front of a late tap come out.
-# Then the cell that drives the macro's clock pins is tried in each size of
-# its family, and a buffer goes in ahead of it where the weakest is still
-# early, until the larger of the SS and FF errors stops shrinking. A buffer
-# step alone was 70 ps on a 25 fF clock pin, too coarse for the 15 ps
-# tolerance. The new wires beside the macro are left without parasitics
-# until the loop ends, a femtofarad or two. The two corners are weighed
-# together, because a tap that is mostly cells speeds up at FF more than the
-# flops' mean does.
-proc tap_cost {members ss_error ff_error base} {
-  lassign $base ss_base ff_base
-  set ss_now [expr {$ss_error + [group_arrival $members ss_func] - $ss_base}]
-  set ff_now [expr {$ff_error + [group_arrival $members ff_func] - $ff_base}]
-  return [list [expr {max(abs($ss_now), abs($ff_now))}] $ss_now $ff_now]
-}
-
-proc clock_driver {pins} {
-  set net [[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
-  return ""
 }
-
-# Sizes of the driver's family in its own flavour, strongest first
-proc family {master_name} {
-  if {![regexp {^(BUF|ICG)x[0-9a-z]+_ASAP7_75t_(\w+)$} $master_name -> kind flavour]} {
-    return {}
-  }
-  set sizes [expr {$kind eq "BUF" ? {24 16f 12f 12 10 8 6f 5 4f 4 3 2} : {5 4 3 2}}]
-  return [lmap size $sizes {format "%sx%s_ASAP7_75t_%s" $kind $size $flavour}]
-}
-
-proc best_size {driver members ss_error ff_error base} {
-  set name [$driver getName]
-  set best [list [lindex [tap_cost $members $ss_error $ff_error $base] 0] [[$driver getMaster] getName]]
-  foreach master [family [[$driver getMaster] getName]] {
-    replace_cell [get_cells $name] [get_lib_cells $master]
-    set cost [lindex [tap_cost $members $ss_error $ff_error $base] 0]
-    if {$cost < [lindex $best 0] - 0.5} {
-      set best [list $cost $master]
-    }
-  }
-  replace_cell [get_cells $name] [get_lib_cells [lindex $best 1]]
-  return [lindex $best 1]
-}
-
-set tune_cell $::env(CTS_TUNE_BUF)
-set channel [open $report_dir/eco_taps.txt w]
-puts $channel [format "%-64s %6s %9s %9s %-24s %9s %9s" group offset "SS error" "FF error" driver "SS after" "FF after"]
-dict for {key members} $groups {
-  lassign [dict get $errors $key] ss_error ff_error
-  set pins [lmap member $members {lindex $member 0}]
-  set base [list [group_arrival $members ss_func] [group_arrival $members ff_func]]
-  set cost [tap_cost $members $ss_error $ff_error $base]
-  set steps {}
-
-  # Late taps lose their tuning buffers
-  while {[lindex $cost 0] > 8.0 && [lindex $cost 1] + [lindex $cost 2] > 0} {
-    set driver [clock_driver $pins]
-    if {![string match clkskew* [$driver getName]]} break
-    remove_buffers [$driver getName]
-    set cost [tap_cost $members $ss_error $ff_error $base]
-    lappend steps "-[$driver getName]"
-  }
-
-  # Driver size, then a buffer ahead of it while the weakest is early
-  for {set round 0} {$round < 3 && [lindex $cost 0] > 5.0} {incr round} {
-    set driver [clock_driver $pins]
-    set master [best_size $driver $members $ss_error $ff_error $base]
-    set cost [tap_cost $members $ss_error $ff_error $base]
-    lappend steps $master
-    if {[lindex $cost 0] <= 8.0 || [lindex $cost 1] + [lindex $cost 2] > 0 || $master ne [lindex [family $master] end]} break
-    set box [[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getBBox]
-    insert_buffer -buffer_cell $tune_cell -load_pins $pins \
-      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clkeco -net_name clkeco_net
-    set cost [tap_cost $members $ss_error $ff_error $base]
-    lappend steps "+$tune_cell"
-  }
-  puts $channel [format "%-64s %6d %+9.1f %+9.1f %-24s %+9.1f %+9.1f" $key [lindex $members 0 1] \
-    $ss_error $ff_error [join $steps " "] [lindex $cost 1] [lindex $cost 2]]
-}
-close $channel
-estimate_parasitics -global_routing
-summary taps
 
 # Setup and hold
 # The last setup misses are repaired on the global routes with the flow's

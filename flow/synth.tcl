@@ -14,6 +14,19 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
 read_slang --top $top --ignore-assertions --threads $::env(NUM_THREADS) {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 
+# Register arrays
+# The memory passes of synth would widen the FFT delay lines and
+# u_basis.sample into a few wide words, and pull the twiddle index and
+# map_word address registers into their read ports. Every array becomes one
+# flop per word here instead, as the RTL writes it.
+yosys proc
+memory_collect
+memory_map
+
+# Hold every flop until it is named, so that opt_merge keeps equal RTL
+# registers (s_axi_awready and s_axi_wready, say) apart.
+setattr -set keep 1 {t:$*dff*}
+
 # Coarse synthesis with Booth multipliers and Kogge-Stone carry lookahead
 # The generic ABC run of synth is left out, because its area mapping turns
 # the prefix adders back into ripple chains.
@@ -25,7 +38,10 @@ opt -purge
 # Each flop is named after the register bit it drives with a _reg suffix, and
 # its output net keeps the RTL name, so the equivalence check and the scan
 # step find registers by their RTL names. The suffix keeps a flop that drives
-# a port from taking the port's name.
+# a port from taking the port's name. Flops that nothing reads were only
+# held by the keep above, and go here.
+setattr -unset keep {t:$_*DFF*}
+opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
