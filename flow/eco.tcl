@@ -160,6 +160,32 @@ proc family {master_name} {
   return [lmap size $sizes {format "%sx%s_ASAP7_75t_%s" $kind $size $flavour}]
 }
 
+# Larger cells of the same function, in LVT and SLVT
+proc upsizes {master_name} {
+  if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|SL|R)$} $master_name -> base size fraction fast flavour]} {
+    return {}
+  }
+  set current [expr {$size + ($fraction eq "" ? 0 : 0.5)}]
+  set result {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|SL)$} $name -> other other_size other_fraction]} continue
+      if {$other ne $base || $other_size + ($other_fraction eq "" ? 0 : 0.5) < $current || $name eq $master_name} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend result $name
+      }
+    }
+  }
+  return $result
+}
+
 # The cell that drives a tap net, where it belongs to the tap alone: a macro
 # driver, a repeater, a tuning buffer, or a gate that clocks no flop
 proc tap_driver {net} {
@@ -246,6 +272,60 @@ if {$::env(ECO_STEP) eq "measure"} {
     puts $channel [format "%-64s %6d %+9.1f %+9.1f %+9.1f %+9.1f  %s" $key [lindex $members 0 1] \
       [lindex $start 1] [lindex $start 2] [lindex $cost 1] [lindex $cost 2] $sized]
   }
+  close $channel
+
+  # Setup on the extracted wires
+  # The global-route estimate passed paths that failed once extracted
+  # (post-3: u_xspec.b_im[11] through a 69 fF fanout, -10.5 ps at SS, where
+  # the estimate read -3 ps and the repair left it), so the cells of the
+  # worst paths are sized here, where the wires are exact. A size is kept
+  # where it raises the endpoint's slack without lowering the worst slack.
+  set evaluations 0
+  set setup_sized {}
+  for {set round 0} {$round < 30 && $evaluations < 600} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -scenes ss_func -group_path_count 1 \
+      -slack_max $::env(SETUP_MARGIN)] 0]
+    if {$path eq ""} break
+    # A path end is read before the next timing update, which frees it.
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set best_slack [get_property $path slack]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    set worst [worst_slack -max -scene ss_func]
+    set improved 0
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set first [[$inst getMaster] getName]
+      set choice $first
+      foreach master [upsizes $first] {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr evaluations
+        set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -scenes ss_func] 0] slack]
+        if {$slack > $best_slack + 0.3 && [worst_slack -max -scene ss_func] >= min($worst, $slack) - 0.01} {
+          set best_slack $slack
+          set choice $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+      if {$choice ne $first} {
+        puts $sizes [list $name $choice]
+        lappend setup_sized "$name $choice"
+        set improved 1
+      }
+    }
+    if {!$improved} break
+  }
+  set channel [open $report_dir/eco_setup.txt w]
+  puts $channel [format "extracted setup at SS after sizing: WNS %.1f ps, TNS %.1f ps, %d evaluations" \
+    [worst_slack -max -scene ss_func] [total_negative_slack -max -scene ss_func] $evaluations]
+  puts $channel [join $setup_sized \n]
   close $channel
   close $sizes
 
