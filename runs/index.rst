@@ -18,6 +18,8 @@ post-2      26365fc global route     -4.7 ps   -52.3 ps    +5.0 ps   0          
 route-1     26365fc sign-off         -2.5 ps   -11.2 ps    -9.8 ps   0          0     10,358.9 um2     route-1.rst
 clock-1     3175bc9 clock tree only                                                                    clock-1.rst
 post-3      9cd70ba sign-off         -10.5 ps  -89.8 ps    +0.6 ps   0          0     10,535.2 um2     post-3.rst
+clock-2     9cd70ba clock tree only                                                                    clock-2.rst
+eco-1       9cd70ba ECO on route     -10.5 ps  -41.8 ps    +0.6 ps              0     10,631.5 um2     eco-1.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -46,3 +48,8 @@ Its sign-off failed rtl, structure, slack and electrical, and its figures are
 in ``runs/signoff.csv``. Run again on the same build at 127aad7, with the
 interface's constant and unread AXI bits allowed and the misses pending, it
 gave SIGNOFF OPEN with 26 checks passed and rtl, slack and electrical open.
+clock-2 ran the tree stage alone on post-3's placement to try SLVT clock
+cells and the tree's shape. eco-1 is the first version of the ECO stage on
+post-3's routed database, filled and extracted: the repair on the global
+routes left the worst path as it was, which led to the sizing on extracted
+wires that the flow now uses.
