@@ -30,10 +30,6 @@ proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-proc dbu {um} {
-  return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -329,43 +325,6 @@ if {$::env(ECO_STEP) eq "measure"} {
   close $channel
   close $sizes
 
-  # Late clock leaves
-  # A clk_core leaf buffer whose flops arrive later than the limit at SS
-  # gets a twin on the same input, which takes the half of its flops that
-  # lie farthest from it. The leaf stage then drives half the load and half
-  # the wire.
-  set twins [open $::env(ECO_TWINS) w]
-  set leaves {}
-  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-    set name [get_full_name $pin]
-    if {[offset_of $name] ne ""} continue
-    set time [arrival $name ss_func]
-    if {$time eq "" || $time <= $::env(ECO_LEAF_LIMIT)} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        dict set leaves [[$driver getInst] getName] 1
-      }
-    }
-  }
-  foreach leaf [dict keys $leaves] {
-    set inst [$block findInst $leaf]
-    lassign [$inst getLocation] leaf_x leaf_y
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
-    }
-    set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-    if {![llength $far]} continue
-    set x [um [expr {round([mean [lmap load $far {lindex $load 2}]])}]]
-    set y [um [expr {round([mean [lmap load $far {lindex $load 3}]])}]]
-    puts $twins [list $leaf $x $y [lmap load $far {lindex $load 0}]]
-  }
-  close $twins
-  puts "late clock leaves: [dict size $leaves]"
-
   file delete $report_dir/eco_route.spef
   exit
 }
@@ -385,7 +344,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Tap driver sizes from the measurement
+# Sizes from the measurement, taps and setup paths
 set channel [open $::env(ECO_SIZES)]
 while {[gets $channel line] >= 0} {
   lassign $line name master
@@ -393,36 +352,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Twins of the late clock leaves
-set channel [open $::env(ECO_TWINS)]
-while {[gets $channel line] >= 0} {
-  lassign $line leaf x y pins
-  set inst [$block findInst $leaf]
-  set twin [odb::dbInst_create $block [$inst getMaster] ${leaf}_twin]
-  $twin setLocation [dbu $x] [dbu $y]
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  set net [odb::dbNet_create $block ${leaf}_twin_net]
-  $net setSigType CLOCK
-  [$twin findITerm Y] connect $net
-  foreach pin $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> load_name terminal
-    set iterm [[$block findInst $load_name] findITerm $terminal]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-close $channel
-
-# The twins' nets need global routes before any estimate.
-global_route -end_incremental
-global_route -start_incremental
 estimate_parasitics -global_routing
 summary estimated
 
 # The resizer legalises each buffer that it inserts, which needs the
-# placer's grid. It is built by a placement in which only the resized tap
-# drivers and the twins can move.
+# placer's grid. It is built by a placement in which only the resized cells
+# can move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
@@ -496,7 +431,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 estimate_parasitics -global_routing
 summary eco
 

@@ -43,11 +43,6 @@ HOLD_MARGIN = 15
 # buffer with a 77 ps edge.
 REPAIR_DONT_USE = $(filter-out SDF*,$(DONT_USE)) SDFL*
 
-# ECO
-# A clock leaf gets a twin where a flop behind it arrives within 6 ps of the
-# 350 ps insertion target at SS.
-ECO_LEAF_LIMIT = 344
-
 # Routing
 GRT_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_THREADS ?= 8
@@ -92,7 +87,7 @@ $(BUILD_DIR)/route.md5: $(GRT_ODB) flow/route.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco.md5: $(ROUTE_ODB) flow/eco.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
-	$(call stamp,$(shell openroad -version) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(ROUTE_THREADS) $(ECO_LEAF_LIMIT))
+	$(call stamp,$(shell openroad -version) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(ROUTE_THREADS))
 
 $(BUILD_DIR)/final.md5: $(ECO_ODB) flow/finish.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(FILL_CELLS))
@@ -138,10 +133,10 @@ $(ROUTE_ODB): $(BUILD_DIR)/route.md5
 # only the sizes, then applied, repaired and routed again in a second one.
 $(ECO_ODB): $(BUILD_DIR)/eco.md5
 	@mkdir -p $(LOG_DIR)
-	$(POST_ENV) ECO_STEP=measure ECO_INPUT=$(ROUTE_ODB) ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt ECO_TWINS=$(REPORT_DIR)/eco_twins.txt \
-	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) ECO_LEAF_LIMIT=$(ECO_LEAF_LIMIT) \
+	$(POST_ENV) ECO_STEP=measure ECO_INPUT=$(ROUTE_ODB) ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 	  $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_measure.log; exit 1; }
-	$(POST_ENV) ECO_STEP=edit ECO_INPUT=$(ROUTE_ODB) ECO_OUTPUT=$@.tmp ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt ECO_TWINS=$(REPORT_DIR)/eco_twins.txt \
+	$(POST_ENV) ECO_STEP=edit ECO_INPUT=$(ROUTE_ODB) ECO_OUTPUT=$@.tmp ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 	  openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco.log; exit 1; }
 	mv $@.tmp $@
