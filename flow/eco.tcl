@@ -405,10 +405,37 @@ check_placement -verbose
 
 # Nets to route again
 # A net is routed again when its pins changed or one of its cells was
-# added, resized or moved. Its old wires are taken off first.
+# added, resized or moved, or lies next to one in its row. The router lost
+# the access points of a neighbour's pin on post-4 (DRT-1231) when only the
+# edited nets were taken off. Their old wires are taken off first.
 set touched {}
 foreach name $moved {
   dict set touched $name 1
+}
+set grid [dict create]
+set bin 4000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend grid "$x [expr {[$box yMin] / $bin}]" $inst
+  }
+}
+set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+foreach name $moved {
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    set key "$x [expr {[$box yMin] / $bin}]"
+    if {![dict exists $grid $key]} continue
+    foreach other [dict get $grid $key] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high} {
+        dict set touched [$other getName] 1
+      }
+    }
+  }
 }
 set rerouted 0
 foreach net [$block getNets] {
@@ -440,10 +467,26 @@ puts $channel "eco: [llength $moved] cells added or resized, $rerouted nets to r
 close $channel
 
 # Detailed route of the edited nets
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# A pin that still has no access point stops the router (DRT-1231), and its
+# net's wires come off for another try.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
+  set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
+  puts "eco route attempt $attempt: $message, wires of [$net getName] taken off"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]

@@ -1,0 +1,60 @@
+================================================
+post-4: SLVT clock tree, ECO stage and flop names
+================================================
+
+post-4 is one ``make signoff HANDOFF_RUN=post-4`` from a clean clone, started
+at 92efb81 (18:49) and continued in the same build at 48adeb4 and 9685cf0,
+whose changes touch only the ECO stage, so every stage before it was built
+from the same content as at 9685cf0. It carries every change since post-3:
+flop names kept through synthesis, port buffers on scan_en, test_mode and
+scan_out, repeaters on clk_scan and test_mode, SLVT clock cells, the SRAM tap
+walk up to twelve tree nets, scan flops that repair may upsize, and the ECO
+stage on the routed database.
+
+Stages
+======
+
+================= ===================================================== ========
+stage             result                                                time
+================= ===================================================== ========
+synthesis         70,318 cells, 9,141.4 um2, 9,540 flops                 2 min
+placement         55% utilization, -68.6 ps at SS before the tree        21 min
+clock tree        clk_core mean 320.0 ps, spread 44.3 ps at the tree;    64 min
+                  +4.8 ps setup and +10.9 ps hold at FF after repair,
+                  4,798 hold cells (3.34%)
+global route      overflow 0; +0.5 ps setup, +12.8 ps hold at FF         15 min
+detailed route    18,047 violations after iteration 0, 0 after six       43 min
+ECO               see below
+================= ===================================================== ========
+
+The first ECO stopped
+=====================
+
+The ECO's measurement read the routed wires::
+
+  extracted    ss_func   setup WNS      1.0 TNS         0.0  hold WNS     31.3
+  extracted    ff_func   setup WNS    214.0 TNS         0.0  hold WNS      8.4
+  clk_core flop mean 361.3 ps at SS, 247.1 ps at FF
+  late clock leaves: 193
+
+The clk_core flops came out 41 ps later than at the tree stage. The latest
+flop's path on the routed database shows where::
+
+                                  tree stage   routed, estimated   extracted
+  u_core_clock_mux.u_mux/Y        28.1         53.9                45.9
+  wire7088/Y (BUFx12f)            87.3         142.7               123.9
+  clkbuf_leaf_... /Y              338.3        387.6               353.1
+
+The root mux now drives two SRAM tap repeaters (``clkrepeat7139`` and
+``clkrepeat7218``, BUFx16f_SL, 35 and 40 um away) besides the trunk. The
+tap walk, which may now climb twelve tree nets instead of seven, hung the
+far accumulator and FFT taps on the mux's own net, and the extra load slowed
+the mux and its trunk for every flop in the block. The walk judges a tap by
+the macro's arrival alone and never looks at the flops again, so it did not
+see this.
+
+The twins that the ECO then gave 193 late leaves, and the hold buffers that
+followed, left the incremental global route congested (GRT-0116), and the
+stage stopped. The twins could not have met the target with a mean of
+361 ps, so 9685cf0 takes them out and lets the detailed router settle the
+congestion, and the run went on from the ECO.
