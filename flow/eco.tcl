@@ -383,6 +383,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -ver
 summary hold
 
 # Legalise the new and resized cells only
+# They keep a site free on each side. On post-4 the router twice found no
+# access point for pin A of _104062_ among the edited cells (DRT-1231), and
+# taking its wires off did not help, so the cells are kept from abutting.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -394,6 +397,7 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
+set_placement_padding -instances [get_cells -quiet $moved] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -467,26 +471,10 @@ puts $channel "eco: [llength $moved] cells added or resized, $rerouted nets to r
 close $channel
 
 # Detailed route of the edited nets
-# A pin that still has no access point stops the router (DRT-1231), and its
-# net's wires come off for another try.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -output_drc $report_dir/eco_drc.rpt \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  if {!$failed} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
-  set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-  puts "eco route attempt $attempt: $message, wires of [$net getName] taken off"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]
