@@ -471,6 +471,10 @@ puts $channel "eco: [llength $moved] cells added or resized, $rerouted nets to r
 close $channel
 
 # Detailed route of the edited nets
+# The access points stored with the routed database predate the edits, and
+# with them the router found none for pin A of _104062_ on post-4, three
+# times. They are computed again on the edited placement first.
+pin_access
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \
   -drc_report_iter_step 10 \
