@@ -9,9 +9,21 @@ towards the AXI4-Lite fabric and the test controller. Inside, the block is
 one flat level in ASAP7 with 22 SRAM macros, built for 1.1 GHz at SS
 (0.63 V, 100 C).
 
-The block is not signed off yet. Every figure below comes from post-3, the
-last whole ``make signoff`` run, unless a row says otherwise. The open items
-are listed at the end.
+The block is not signed off yet. The run post-4 carries every change since
+post-3 that the chip sees: SLVT clock buffers, gates and root muxes,
+repeaters every 60 um on clk_scan and test_mode from the east pins to the
+west clock muxes, port buffers on scan_en and the scan_out ports, flop names
+kept through synthesis, an ECO stage that sizes the SRAM tap drivers and the
+cells of the worst setup paths on extracted wires, and corrected views.
+post-4 has no final database yet. Its ECO stage has stopped four times,
+once on a congested incremental global route (GRT-0116) and three times on
+a pin without an access point in the detailed route (DRT-1231), so post-4
+has no hand-off set and no sign-off record. The flop count and the
+scan chains below come from post-4, and so do a few figures that it measured
+on its routed database before the ECO, which are marked as such. Every other
+figure still comes from post-3, the last run that reached sign-off, and
+names it. post-3's layout has none of the changes above. The open items are
+listed at the end.
 
 Hand-off set
 ============
@@ -138,11 +150,13 @@ block has the same internal tree, so the chip balances the eight clk_core
 pins to one arrival, and the eight clk_cfg pins to the same. A clock tree
 tool that balances to the flops can take the block's insertion from the
 timing model (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-clk_core, 277.2 and 429.2 ps at SS, which include the SRAM pins scheduled
-early). The specification budgets at most 350 ps from the pin to the flops
-without an offset. post-3 needs 384.7 ps on average at SS (419.4 ps at the
-latest flop), so the chip's paths to and from the channel see the clk_core
-flops 35 ps later than planned.
+clk_core, 277.2 and 429.2 ps at SS in post-3's model, which include the SRAM
+pins scheduled early). The specification budgets at most 350 ps from the pin
+to the flops without an offset. post-3 needs 384.7 ps on average at SS
+(419.4 ps at the latest flop), so the chip's paths to and from the channel
+see the clk_core flops 35 ps later than planned. On post-4's routed database,
+before the ECO, the SLVT tree brings the mean down to 361.3 ps at SS
+(247.1 ps at FF), which is still 11 ps over the budget.
 
 clk_scan is asynchronous to both functional clocks and is used for shifting
 only. It reaches every flop through the clock muxes at the two functional
@@ -152,7 +166,7 @@ Port budgets
 ============
 
 The port delays of both modes count from the clock's mean arrival at the
-block's own flops, not from the clock pin. The written SDC files name a
+block's own flops, not from the clock pin. post-3's written SDC files name a
 reference register for each clock (``u_solver.accumulator[33]_reg/CLK`` for
 clk_core, ``active_map[253]_reg/CLK`` for clk_cfg and ``sum_c[14]_reg/CLK``
 for clk_scan), whose arrival is nearest that mean. For example, an adc_data
@@ -231,20 +245,23 @@ scan_en, so it is low in functional mode.
 ======================== =========== ==========
 chains                   clock tree  flops
 ======================== =========== ==========
-0, 1, 3, 4, 6 to 9,      clk_core    594 each
-11 to 14
-5, 10, 15                clk_core    595 each
-2                        clk_cfg     679
+0, 8                     clk_core    590 each
+1, 3 to 7, 9 to 15       clk_core    591 each
+2                        clk_cfg     677
 ======================== =========== ==========
 
-The 16 chains hold 9,592 flops, so a full load takes 679 shifts. The scan
-flop of ASAP7 (``SDFH``) has only an inverted output, so every flop stores
-the complement of what the flop before it holds. The flop at position p of
-a chain (0 at scan_in) holds the bit shifted in when p is even and its
-complement when p is odd, and a chain of odd length (2, 5, 10 and 15)
-delivers the complement of the shifted bits at scan_out. ``scan_chains.txt``
-lists every flop with its position and this inversion. On post-3 a shift
-simulation of the final netlist passed through all 16 chains.
+On post-4 the 16 chains hold all 9,540 flops, so a full load takes 677
+shifts. The scan flop of ASAP7 (``SDFH``) has only an inverted output, so
+every flop stores the complement of what the flop before it holds. The flop
+at position p of a chain (0 at scan_in) holds the bit shifted in when p is
+even and its complement when p is odd, and a chain of odd length (every
+chain but 0 and 8) delivers the complement of the shifted bits at scan_out.
+``scan_chains.txt`` lists every flop with its position and this inversion.
+post-4 has not reached its shift simulation. On post-3 one passed through
+all 16 chains of its final netlist, which held 9,592 flops (594 to 679 a
+chain) from a synthesis that did not keep the flop names. The chains of the
+two runs differ, so ``scan_chains.txt`` must come from the same hand-off set
+as the netlist.
 
 Skew schedule
 =============
@@ -269,9 +286,12 @@ accumulator bank 1, rclk, wclk  8     324.7 / 208.7   301.2 to 302.6 189.7 to 19
 
 ``skew_schedule.csv`` gives every pin in both modes with its written reason.
 The specification allows 15 ps between intended and routed latency, and
-post-3 misses that by up to 35.5 ps early at SS. An early SRAM clock eases
-hold at the macros and costs setup on the paths that they capture, which is
-inside the block and already counted in its slack.
+post-3 misses that by up to 35.5 ps early at SS. On post-4's routed
+database, before the ECO, the pins were up to 80.9 ps early at SS and
+59.2 ps at FF (spectrum banks), and the ECO's measurement found that sizing
+the tap drivers leaves the spectrum banks up to 47.3 ps early at FF. An early
+SRAM clock eases hold at the macros and costs setup on the paths that they
+capture, which is inside the block and already counted in its slack.
 
 SRAM timing views
 =================
@@ -284,27 +304,36 @@ every figure of the timing models that such a path sets.
 Not signed off
 ==============
 
-These items stand open in the sign-off list, with their post-3 figures.
+These items stand open in the sign-off list with post-3's figures. post-4
+has not reached the final database on which they are measured, so its
+column gives what it measured on its routed database before the ECO, where
+it has a figure.
 
-===================== ================================ ===============================
-item                  post-3                           required
-===================== ================================ ===============================
-setup at SS, func     -10.5 ps on 19 of 21,212         0 ps or more
-                      endpoints, inside the
+===================== ====================== ====================== ======================
+item                  post-3                 post-4, routed,        required
+                                             before the ECO
+===================== ====================== ====================== ======================
+setup at SS, func     -10.5 ps on 19 of      +1.0 ps                0 ps or more
+                      21,212 endpoints,
+                      inside the
                       cross-spectrum unit
-clk_core insertion    384.7 ps mean, 419.4 ps max at   350 ps at most
-                      SS
-skew schedule         routed up to 35.5 ps early at    within 15 ps
-                      SS, 30.2 ps at FF
-electrical            clk_scan and test_mode reach     0.32 ns slew at most, and a
-                      the west clock muxes with        buffer on every port
-                      0.51 ns edges, and scan_en and
-                      the 16 scan_out ports have no
-                      port buffer
-rtl                   s_axi_wready unmatched, and      every output and next state of
-                      2,123 of 7,960 next states       the netlist matches the RTL
+clk_core insertion    384.7 ps mean,         361.3 ps mean at SS,   350 ps at most
+                      419.4 ps max at SS     193 clock leaves with
+                                             a flop after 344 ps
+skew schedule         up to 35.5 ps early    up to 80.9 ps early    within 15 ps
+                      at SS, 30.2 ps at FF   at SS, 59.2 ps at FF
+electrical            clk_scan and           not measured           0.32 ns slew at most,
+                      test_mode reach the                           and a buffer on every
+                      west clock muxes with                         port
+                      0.51 ns edges, and
+                      scan_en and the 16
+                      scan_out ports have
+                      no port buffer
+rtl                   s_axi_wready           not run                every output and next
+                      unmatched, and 2,123                          state of the netlist
+                      of 7,960 next states                          matches the RTL
                       differ
-===================== ================================ ===============================
+===================== ====================== ====================== ======================
 
 The setup miss is inside the block and does not change the port budgets. The
 insertion affects the chip as described under Clocks. The slow test-mode

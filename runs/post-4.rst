@@ -3,9 +3,10 @@ post-4: SLVT clock tree, ECO stage and flop names
 ================================================
 
 post-4 is one ``make signoff HANDOFF_RUN=post-4`` from a clean clone, started
-at 92efb81 (18:49) and continued in the same build at 48adeb4 and 9685cf0,
-whose changes touch only the ECO stage, so every stage before it was built
-from the same content as at 9685cf0. It carries every change since post-3:
+at 92efb81 and continued in the same build after each change to the ECO
+stage (48adeb4, 9685cf0, 777d2d3, 5e51cac, f9ccd07). Those commits touch only
+the ECO stage, so every stage before it was built from the same content as
+at f9ccd07. It carries every change since post-3:
 flop names kept through synthesis, port buffers on scan_en, test_mode and
 scan_out, repeaters on clk_scan and test_mode, SLVT clock cells, the SRAM tap
 walk up to twelve tree nets, scan flops that repair may upsize, and the ECO
@@ -58,3 +59,49 @@ followed, left the incremental global route congested (GRT-0116), and the
 stage stopped. The twins could not have met the target with a mean of
 361 ps, so 9685cf0 takes them out and lets the detailed router settle the
 congestion, and the run went on from the ECO.
+
+The ECO route stopped on one pin
+================================
+
+Without the twins the measurement sized 62 cells (the tap drivers and 16
+cells of the worst setup paths), and the edit session read::
+
+  extracted setup at SS after sizing: WNS 8.4 ps, TNS 0.0 ps, 163 evaluations
+  eco          ss_func   setup WNS      5.2 TNS         0.0  hold WNS     37.1
+  eco          ff_func   setup WNS    173.0 TNS         0.0  hold WNS     15.0
+  eco: 79 cells added or resized, 163 nets to route again
+
+Ten minutes into its first iteration the detailed router stopped::
+
+  [ERROR DRT-1231] Pin _104062_/A does not have access point
+
+``_104062_`` (XNOR2x1) is neither edited nor on an edited net. Taking the
+wires of the edited cells' row neighbours off as well (777d2d3, 425 nets)
+and keeping a free site beside each edited cell (5e51cac) gave the same
+error on the same pin. The Tcl error carries only the message number, so a
+retry that takes that net's wires off can't find the pin. The access points
+come from the routed database, where the route stage computed them before
+the edits, so f9ccd07 computes them again before the ECO's route. That
+version has not been run to the end when this record was written.
+
+Figures so far
+==============
+
+================================== ===================== ===================
+figure                             post-3 (final)        post-4 (routed,
+                                                         extracted in the
+                                                         ECO's measurement)
+================================== ===================== ===================
+setup at SS, func                  -10.5 ps              +1.0 ps, +8.4 ps
+                                                         after sizing
+hold at FF, func                   +0.6 ps               +8.4 ps
+clk_core mean at SS                384.7 ps              361.3 ps
+worst SRAM tap against intended    -35.5 ps at SS        -80.9 ps at SS,
+                                                         -47.3 ps after
+                                                         sizing
+global route overflow              0                     0
+detailed route violations          0                     0 (before the ECO)
+================================== ===================== ===================
+
+Not run on post-4: the final database, GDS, views and hand-off set, the
+clock targets, four-state and scan-shift simulations, and the sign-off.

@@ -10,15 +10,15 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 ![Floorplan of the routed nlc: macros by function, the fuse keep-out and the pin sides](runs/nlc_layout.png)
 
-The design is **not signed off**. One `make signoff` from a clean clone of
-9cd70ba (run post-3) built the GDS, the final netlist and the hand-off views,
-ran the whole sign-off in both modes at SS, TT and FF, and ran the project's
-own scripts. The sign-off passed 24 checks, DRC, LVS, routing, IR drop and
-gate simulation of the final netlist among them, and failed four: rtl,
-structure, slack and electrical. Every miss stands in `signoff/pending` with
-its figure, and the interface's constant and unread AXI bits are allowed with
-their reasons, so the same build now gives SIGNOFF OPEN (26 checks pass; rtl,
-slack and electrical open).
+The design is **not signed off**. The last whole `make signoff` that reached
+the sign-off is post-3 (9cd70ba): it built the GDS, the final netlist and the
+views, passed 24 checks (DRC, LVS, routing, IR drop and gate simulation of
+the final netlist among them) and failed rtl, structure, slack and
+electrical. The next run, post-4 (started at 92efb81, now at f9ccd07),
+carries the fixes for all four and reached a routed database with no
+violation, but its new ECO stage has not yet finished a route, so it has no
+final database, hand-off set or sign-off record (`runs/post-4.rst`). Every
+miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -29,19 +29,19 @@ and is fixed in `flow/pnr.mk`.
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-3, 9cd70ba | met |
-| setup at SS, func | WNS >= 0 at 909 ps | -10.5 ps, 19 of 21,212 endpoints, extracted | post-3, 9cd70ba | missed |
+| setup at SS, func | WNS >= 0 at 909 ps | -10.5 ps, 19 of 21,212 endpoints, extracted; +1.0 ps on post-4's routed database before the ECO, extracted | post-3, 9cd70ba; post-4, 92efb81 | missed on post-3, post-4 not final |
 | setup at SS, shift | WNS >= 0 at 10 ns | +817.8 ps, extracted | post-3, 9cd70ba | met |
 | hold at SS and FF, both modes | WNS >= 0 | +0.6 ps at FF in both modes, extracted | post-3, 9cd70ba | met |
-| clk_core insertion delay | <= 350 ps at flops without an offset | 384.7 ps mean, 419.4 ps max at SS; 247.3 ps mean at FF | post-3, `make targets` | missed |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 384.7 ps mean, 419.4 ps max at SS; 361.3 ps mean on post-4's routed database (320.0 ps at its tree stage) | post-3, `make targets`; post-4, ECO measurement | missed |
 | clock skew | <= 80 ps apart from scheduled offsets | clk_core 75.0 ps at SS, 62.9 ps at FF; clk_cfg against clk_core 42.5 ps | post-3, `make targets` | met |
-| skew schedule | routed latency within 15 ps of intended | up to 35.5 ps early at SS, 30.2 ps at FF | post-3, `make targets` | missed |
+| skew schedule | routed latency within 15 ps of intended | up to 35.5 ps early at SS, 30.2 ps at FF; post-4 routed up to 80.9 ps early at SS, 47.3 ps after the ECO's sizing | post-3, `make targets`; post-4, ECO measurement | missed |
 | hold buffers | < 10% of standard-cell area | 3.76% (5,435 cells) | post-3, `make targets` | met |
 | SLVT share | <= 25% of cells | 0.32% | post-3, `make targets` | met |
 | outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.00% | post-3, 9cd70ba | met, frozen |
 | keep-out | 30 x 24 um through M7, north centre | empty of cells and M1 to M7 shapes | CI, `make check_floorplan` | met |
 | signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-3, sign-off `routing` | met |
 | static IR drop | <= 2.5% per rail | 2.25% (15.8 mV) | post-3, sign-off `ir` | met |
-| cells | <= 100,000 (limits file) | 70,035 synthesized, 74,753 placed | post-3, 9cd70ba | met |
+| cells | <= 100,000 (the specification's ceiling, twice the 50,000 estimate) | 70,035 synthesized, 74,753 placed; 70,318 synthesized in post-4 | post-3, 9cd70ba; post-4, 92efb81 | met |
 
 The figures come from `runs/` (table in `runs/index.rst`, sign-off figures in
 `runs/signoff.csv`). Every timing figure rests on the typical-only SRAM views
@@ -72,15 +72,20 @@ hold in both modes at every corner, skew, hold-buffer area, Vt mix and the
 frozen outline.
 
 Open, each listed in `signoff/pending`:
-- setup at SS in func mode, -10.5 ps on 19 endpoints of the cross-spectrum
-  unit;
-- clk_core insertion delay, 385 ps against 350 ps, set by the tree's depth
-  (`runs/clock-1.rst`);
-- the skew schedule, SRAM clocks up to 36 ps earlier than intended, because
-  the schedule is tuned on placement estimates;
-- the two long test nets to the west clock muxes, and port buffers on scan_en
-  and scan_out;
-- the rtl comparison.
+- setup at SS in func mode: -10.5 ps on post-3; the ECO's sizing on
+  extracted wires took post-4's routed database to +8.4 ps, not yet routed;
+- clk_core insertion delay: SLVT clock cells took the tree stage from 383 to
+  320 ps (`runs/clock-2.rst`), but on post-4 the SRAM tap walk hung two taps
+  on the root mux's own net and every flop came out 41 ps later (361.3 ps
+  mean, `runs/post-4.rst`);
+- the skew schedule: the spectrum and capture taps of post-4 are 40 to 80 ps
+  early, more than sizing their drivers can take up;
+- electrical and rtl: fixed in the flow (port buffers and repeaters in
+  b2d10bb, flop names in 92efb81) and, for rtl, proved on the synthesized
+  netlist, but not yet checked on a final database;
+- the ECO stage's incremental route, which stopped on post-4 at a pin
+  without an access point (DRT-1231); f9ccd07 computes the access points
+  again before it, and has not yet been run.
 
 ## Verification
 
