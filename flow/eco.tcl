@@ -373,12 +373,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Setup and hold
-# The last setup misses are repaired on the global routes with the flow's
-# margin, then hold at both corners, which also covers the paths into the
-# SRAMs whose clocks moved.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-summary setup
+# Hold
+# Setup is sized on the extracted wires above. A setup repair on the global
+# routes only moved paths that extraction did not fail (runs/eco-1.rst), so
+# hold alone is repaired here, at both corners, which keeps the edits few
+# and covers the paths into the SRAMs whose clocks moved.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
 summary hold
 
