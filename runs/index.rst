@@ -20,7 +20,7 @@ clock-1     3175bc9 clock tree only                                             
 post-3      9cd70ba sign-off         -10.5 ps  -89.8 ps    +0.6 ps   0          0     10,535.2 um2     post-3.rst
 clock-2     9cd70ba clock tree only                                                                    clock-2.rst
 eco-1       9cd70ba ECO on route     -10.5 ps  -41.8 ps    +0.6 ps              0     10,631.5 um2     eco-1.rst
-post-4      92efb81 detailed route   +1.0 ps   0.0 ps      +8.4 ps   0          0     10,509.4 um2     post-4.rst
+post-4      92efb81 sign-off, no ECO +1.0 ps   0.0 ps      +8.4 ps   0          0     10,569.5 um2     post-4.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -55,5 +55,5 @@ post-3's routed database, filled and extracted: the repair on the global
 routes left the worst path as it was, which led to the sizing on extracted
 wires that the flow now uses. post-4 is
 the whole chain from a clean clone of 92efb81 with every fix since post-3.
-Its figures are those of its routed database, extracted by the ECO's
-measurement, since its ECO route has not finished (post-4.rst).
+Its ECO route stopped on DRT-1231, so its sign-off ran on the routed
+database without the ECO (post-4.rst).

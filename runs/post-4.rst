@@ -81,8 +81,40 @@ and keeping a free site beside each edited cell (5e51cac) gave the same
 error on the same pin. The Tcl error carries only the message number, so a
 retry that takes that net's wires off can't find the pin. The access points
 come from the routed database, where the route stage computed them before
-the edits, so f9ccd07 computes them again before the ECO's route. That
-version has not been run to the end when this record was written.
+the edits, so f9ccd07 computes them again before the ECO's route. With
+them computed again (f9ccd07) and with the setup repair on global routes
+taken out (9809192, 76 cells and 391 nets), the router stopped a fourth and
+fifth time on the same pin. The cause is not found.
+
+Sign-off without the ECO
+========================
+
+The routed database was copied as the ECO's output by hand
+(``make post -o build/nlc/eco.odb``), so fill, extraction, GDS, views and the
+hand-off set come from the route stage. Then ``make fourstate``,
+``make scan-shift SCAN_ODB=build/nlc/final.odb``, ``make targets``,
+``make handoff`` and ``signoff run --record`` ran side by side::
+
+  final ss_func   setup WNS      1.0 TNS         0.0  hold WNS     31.3
+  final ff_func   setup WNS    200.0 TNS         0.0  hold WNS      8.4
+  final ss_shift  setup WNS    840.4 TNS         0.0  hold WNS     31.3
+  FAIL insertion:func:SS: clk_core mean 361.3 ps, max 408.1 ps, 4960 of 8863 flops over (350 ps)
+  FAIL skew:func:SS:clk_core: 129.8 ps over 8863 flops, 278.2 to 408.1 ps (80 ps)
+  FAIL schedule:func:SS: 30 pins, worst difference -80.9 ps at u_spectrum.g_bank[0].g_stream[2].u_sram.u_macro/clk (15 ps)
+  PASS hold_buffers: 6036 cells (BUFx2_ASAP7_75t_R), 440.0 um2, 4.16% of 10569.5 um2
+  PASS slvt_share: 911 of 75315 standard cells, 1.21%
+  PASS utilization: (9141.4 + 12449.7) / 40705.6 um2 = 53.04% (53% +- 1%)
+  FOURSTATE PASS
+  SCAN PASS
+  model check: 22 of 22 figures within tolerance
+  SIGNOFF FAIL nlc (not signed off): 25 passed; failed: rtl, slack, electrical
+
+rtl and slack failed only on their pending rows, which still named post-3's
+misses ("nothing fails under the pending row"), and so did electrical's
+port buffers. Electrical now fails on 50 data pins at 0.353 ns at SS
+(``_091808_/A1``), against 0.32 ns, which the route stage's repair with a 20%
+margin left and which has not been diagnosed. The figures are in
+``runs/signoff.csv``.
 
 Figures so far
 ==============
@@ -103,5 +135,5 @@ global route overflow              0                     0
 detailed route violations          0                     0 (before the ECO)
 ================================== ===================== ===================
 
-Not run on post-4: the final database, GDS, views and hand-off set, the
-clock targets, four-state and scan-shift simulations, and the sign-off.
+Not run on post-4: the ECO stage to its end, and a sign-off with the
+pending rows corrected.

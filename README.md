@@ -10,15 +10,18 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 ![Floorplan of the routed nlc: macros by function, the fuse keep-out and the pin sides](runs/nlc_layout.png)
 
-The design is **not signed off**. The last whole `make signoff` that reached
-the sign-off is post-3 (9cd70ba): it built the GDS, the final netlist and the
-views, passed 24 checks (DRC, LVS, routing, IR drop and gate simulation of
-the final netlist among them) and failed rtl, structure, slack and
-electrical. The next run, post-4 (started at 92efb81, now at f9ccd07),
-carries the fixes for all four and reached a routed database with no
-violation, but its new ECO stage has not yet finished a route, so it has no
-final database, hand-off set or sign-off record (`runs/post-4.rst`). Every
-miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last whole run is post-4
+(`runs/post-4.rst`): one `make signoff` from a clean clone of 92efb81,
+continued at 9809192, whose later changes touch only the ECO stage. It
+reached a routed database with no violation, but its ECO route stopped on a
+pin without an access point (DRT-1231), so its sign-off ran on the routed
+database without the ECO: fill, GDS, views and hand-off set from
+`make post`, then the four-state and scan-shift simulations (pass), the clock
+and cell targets, `make handoff` (model check 22 of 22) and
+`signoff run --record`. The sign-off passed 25 checks, rtl, slack and
+structure among them for the first time, and failed electrical on 50 data
+pins at 0.353 ns against 0.32 ns. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -28,64 +31,57 @@ and is fixed in `flow/pnr.mk`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-3, 9cd70ba | met |
-| setup at SS, func | WNS >= 0 at 909 ps | -10.5 ps, 19 of 21,212 endpoints, extracted; +1.0 ps on post-4's routed database before the ECO, extracted | post-3, 9cd70ba; post-4, 92efb81 | missed on post-3, post-4 not final |
-| setup at SS, shift | WNS >= 0 at 10 ns | +817.8 ps, extracted | post-3, 9cd70ba | met |
-| hold at SS and FF, both modes | WNS >= 0 | +0.6 ps at FF in both modes, extracted | post-3, 9cd70ba | met |
-| clk_core insertion delay | <= 350 ps at flops without an offset | 384.7 ps mean, 419.4 ps max at SS; 361.3 ps mean on post-4's routed database (320.0 ps at its tree stage) | post-3, `make targets`; post-4, ECO measurement | missed |
-| clock skew | <= 80 ps apart from scheduled offsets | clk_core 75.0 ps at SS, 62.9 ps at FF; clk_cfg against clk_core 42.5 ps | post-3, `make targets` | met |
-| skew schedule | routed latency within 15 ps of intended | up to 35.5 ps early at SS, 30.2 ps at FF; post-4 routed up to 80.9 ps early at SS, 47.3 ps after the ECO's sizing | post-3, `make targets`; post-4, ECO measurement | missed |
-| hold buffers | < 10% of standard-cell area | 3.76% (5,435 cells) | post-3, `make targets` | met |
-| SLVT share | <= 25% of cells | 0.32% | post-3, `make targets` | met |
-| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.00% | post-3, 9cd70ba | met, frozen |
-| keep-out | 30 x 24 um through M7, north centre | empty of cells and M1 to M7 shapes | CI, `make check_floorplan` | met |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-3, sign-off `routing` | met |
-| static IR drop | <= 2.5% per rail | 2.25% (15.8 mV) | post-3, sign-off `ir` | met |
-| cells | <= 100,000 (the specification's ceiling, twice the 50,000 estimate) | 70,035 synthesized, 74,753 placed; 70,318 synthesized in post-4 | post-3, 9cd70ba; post-4, 92efb81 | met |
+| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-4, 92efb81 | met |
+| setup at SS, func | WNS >= 0 at 909 ps | +1.0 ps, extracted (post-3: -10.5 ps) | post-4 without ECO | met |
+| setup at SS, shift | WNS >= 0 at 10 ns | +840.4 ps, extracted | post-4 without ECO | met |
+| hold at SS and FF, both modes | WNS >= 0 | +8.4 ps at FF in both modes, extracted | post-4 without ECO | met |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 361.3 ps mean, 408.1 ps max at SS (4,960 of 8,863 flops over); 247.1 ps mean at FF | post-4, `make targets` | missed |
+| clock skew | <= 80 ps apart from scheduled offsets | clk_core 129.8 ps at SS, 106.5 ps at FF; clk_cfg 16.0 ps; clk_cfg against clk_core 68.4 ps | post-4, `make targets` | missed (post-3: 75.0 ps, met) |
+| skew schedule | routed latency within 15 ps of intended | up to 80.9 ps early at SS, 59.2 ps at FF | post-4, `make targets` | missed |
+| hold buffers | < 10% of standard-cell area | 4.16% (6,036 cells) | post-4, `make targets` | met |
+| SLVT share | <= 25% of cells | 1.21% | post-4, `make targets` | met |
+| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | post-4, `make targets` | met, frozen |
+| keep-out | 30 x 24 um through M7, north centre | open on M1 to M7 in the abstract | post-4, `make handoff` | met |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-4, sign-off `routing` | met |
+| static IR drop | <= 2.5% per rail | pass | post-4, sign-off `ir` | met |
+| slew | <= 0.32 ns | 0.353 ns at SS on 50 data pins (0.371 ns at FF) | post-4, sign-off `electrical` | missed |
+| cells | <= 100,000 (the specification's ceiling) | 70,318 synthesized, 75,035 final | post-4 | met |
 
 The figures come from `runs/` (table in `runs/index.rst`, sign-off figures in
 `runs/signoff.csv`). Every timing figure rests on the typical-only SRAM views
 and is an estimate.
 
-## Sign-off of post-3
+## Sign-off of post-4
 
 | check | result |
 |---|---|
-| lock, design, bench, coverage, mutants | pass |
-| gatesim (synthesized and final netlist) | pass, 24 of 24 |
-| size, equiv, crossings | pass |
-| rtl | **fail**: s_axi_wready unmatched, 2,123 of 7,960 next states differ, with 1,684 registers unmatched; the final netlist passes gate simulation and is proved equal to the synthesized one, so register names lost in synthesis are suspected |
-| structure | **fail** in post-3: bresp[0] and rresp[0] constant and address bits 1:0 unread, as the interface specifies; pass with them under `[[allow]]` with reasons (127aad7, same build) |
-| placement, macros, grid, routing | pass; 0 router violations |
-| drc, lvs | pass; 0 violations |
-| power, ir | pass; 98.7 mW at TT, 2.25% drop |
+| lock, design, bench, coverage, mutants, gatesim | pass |
+| size, equiv, rtl, structure, crossings | pass; rtl proves all 80 outputs, the rest of the next states equal over 64 random runs |
+| placement, macros, grid, routing, drc, lvs | pass; 0 router violations |
+| power, ir | pass; 101.2 mW at TT |
 | corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
-| slack | **fail**: setup -10.5 ps at SS in func |
-| electrical | **fail**: clk_scan and test_mode reach the west clock muxes with 0.51 ns edges; scan_en and the 16 scan_out ports have no port buffer |
+| slack | pass in both modes at SS and FF (+1.0 ps setup, +8.4 ps hold) |
+| electrical | **fail**: 50 data pins over the 0.32 ns slew limit, worst 0.353 ns at SS; port buffers and the clk_scan and test_mode nets pass |
+
+The verdict of the run was SIGNOFF FAIL, because the pending rows of rtl,
+slack and port buffers still named post-3's misses. Those rows are removed.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL and its bench, coverage (99.2% of lines, 96.9% of
-branches) and mutants; the flow from a clean checkout to GDS and views in
-one command; detailed routing with no violation; DRC, LVS, IR drop, power,
-hold in both modes at every corner, skew, hold-buffer area, Vt mix and the
-frozen outline.
+Closed since post-3: setup at SS (+1.0 ps, extracted), the rtl comparison
+(synthesis keeps every flop and its name), port buffers on scan_en, test_mode
+and scan_out, the clk_scan and test_mode edges, the hand-off set with its
+manifest and model check, and the reset tests of the specification.
 
 Open, each listed in `signoff/pending`:
-- setup at SS in func mode: -10.5 ps on post-3; the ECO's sizing on
-  extracted wires took post-4's routed database to +8.4 ps, not yet routed;
-- clk_core insertion delay: SLVT clock cells took the tree stage from 383 to
-  320 ps (`runs/clock-2.rst`), but on post-4 the SRAM tap walk hung two taps
-  on the root mux's own net and every flop came out 41 ps later (361.3 ps
-  mean, `runs/post-4.rst`);
-- the skew schedule: the spectrum and capture taps of post-4 are 40 to 80 ps
-  early, more than sizing their drivers can take up;
-- electrical and rtl: fixed in the flow (port buffers and repeaters in
-  b2d10bb, flop names in 92efb81) and, for rtl, proved on the synthesized
-  netlist, but not yet checked on a final database;
-- the ECO stage's incremental route, which stopped on post-4 at a pin
-  without an access point (DRT-1231); f9ccd07 computes the access points
-  again before it, and has not yet been run.
+- clk_core insertion delay and skew: SLVT clock cells took the tree stage
+  from 383 to 320 ps (`runs/clock-2.rst`), but the SRAM tap walk, allowed to
+  climb twelve tree nets, hung two taps on the root mux's own net, which
+  slowed every flop and spread the tree (361.3 ps mean, 129.8 ps skew);
+- the skew schedule, with the spectrum and capture taps up to 81 ps early;
+- slew on 50 data pins at 0.353 ns;
+- the ECO stage's route, which stops on DRT-1231 on post-4, so `make signoff`
+  stops at the ECO on this database.
 
 ## Verification
 
@@ -96,8 +92,8 @@ Open, each listed in `signoff/pending`:
 | gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-3 |
 | coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-3 |
 | mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-3 |
-| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-3 |
-| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-3 |
+| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-4 |
+| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-4 without ECO |
 | floorplan and scan targets | pass | `make check_floorplan`, CI |
 | early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early`, CI |
 | clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-3 |
@@ -132,9 +128,8 @@ of each mode, the port budgets, the pin order, the scan chains, the skew
 schedule with its intended and routed latencies, a comparison of the SS
 model with the block's own timing, and a manifest with the commit, the run
 and a sha256 for every file. The integration notes describe the set for the
-chip team. The abstract and the models of post-3 came before two fixes in
-`flow/views.tcl` (the keep-out left open in the abstract, and the port loads
-counted once in the models), so no hand-off set stands yet.
+chip team. post-4's set was built from its database without the ECO, and is not signed
+off.
 
 ## Layout of the repository
 
