@@ -15,15 +15,13 @@ repeaters every 60 um on clk_scan and test_mode from the east pins to the
 west clock muxes, port buffers on scan_en and the scan_out ports, flop names
 kept through synthesis, an ECO stage that sizes the SRAM tap drivers and the
 cells of the worst setup paths on extracted wires, and corrected views.
-post-4 has no final database yet. Its ECO stage has stopped four times,
-once on a congested incremental global route (GRT-0116) and three times on
-a pin without an access point in the detailed route (DRT-1231), so post-4
-has no hand-off set and no sign-off record. The flop count and the
-scan chains below come from post-4, and so do a few figures that it measured
-on its routed database before the ECO, which are marked as such. Every other
-figure still comes from post-3, the last run that reached sign-off, and
-names it. post-3's layout has none of the changes above. The open items are
-listed at the end.
+post-4's ECO stage stopped on a pin without an access point in the detailed
+route (DRT-1231), so its final database, views and hand-off set were built
+from its routed database without the ECO, and its sign-off ran on that
+database (25 checks pass, electrical fails on data-pin slew). The figures
+marked post-4 come from that database or from its routed database before
+the ECO. Every other figure still comes from post-3 and names it. The open
+items are listed at the end.
 
 Hand-off set
 ============
