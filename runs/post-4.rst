@@ -114,7 +114,9 @@ misses ("nothing fails under the pending row"), and so did electrical's
 port buffers. Electrical now fails on 50 data pins at 0.353 ns at SS
 (``_091808_/A1``), against 0.32 ns, which the route stage's repair with a 20%
 margin left and which has not been diagnosed. The figures are in
-``runs/signoff.csv``.
+``runs/signoff.csv``. With the pending rows corrected, ``signoff run
+--only slack,electrical,rtl`` on the same build passed rtl and slack and left
+electrical open under its row (SIGNOFF PARTIAL).
 
 Figures so far
 ==============
@@ -135,5 +137,5 @@ global route overflow              0                     0
 detailed route violations          0                     0 (before the ECO)
 ================================== ===================== ===================
 
-Not run on post-4: the ECO stage to its end, and a sign-off with the
-pending rows corrected.
+Not run on post-4: the ECO stage to its end, and a whole sign-off with the
+pending rows corrected (only slack, electrical and rtl were run again).

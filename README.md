@@ -64,7 +64,9 @@ and is an estimate.
 | electrical | **fail**: 50 data pins over the 0.32 ns slew limit, worst 0.353 ns at SS; port buffers and the clk_scan and test_mode nets pass |
 
 The verdict of the run was SIGNOFF FAIL, because the pending rows of rtl,
-slack and port buffers still named post-3's misses. Those rows are removed.
+slack and port buffers still named post-3's misses. Those rows are removed,
+and run again on the same build with `--only slack,electrical,rtl`, rtl and
+slack pass and electrical stands open under its row.
 
 ## What is closed and what is open
 
