@@ -217,6 +217,24 @@ if {$step eq "tree"} {
       set source [[$gate findITerm CLK] getNet]
       [$gate findITerm CLK] disconnect
     }
+
+    # A gate that clocks flops as well is copied for its macros. The FFT
+    # gate's output came at 283 ps on post-4 against a 260 ps target, so no
+    # tap below it could be early. The copy shares the enable and test
+    # enable, and its flops stay on the register tree.
+    if {$gate ne "" && $others > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
+      foreach term {ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "${net_name}_sram"]
+      [$copy findITerm GCLK] connect $copy_net
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      set source [[$gate findITerm CLK] getNet]
+      set gate $copy
+      set net_name [$copy_net getName]
+    }
     lappend gated [dict create net $net_name gate $gate source $source members $members]
   }
   puts "macro clock pins: [llength [concat {*}[dict values $groups]]] on [dict size $groups] nets"
@@ -343,9 +361,9 @@ if {$step eq "tree"} {
     [expr {[tcl::mathfunc::max {*}[dict values $core_arrivals]] - [tcl::mathfunc::min {*}[dict values $core_arrivals]]}]]
 
   # Macro clock drivers
-  # A macro clock pin loads its net with 25 fF, so each macro gets an LVT
-  # buffer of its own beside its pins. A gate whose tree is too shallow to
-  # hold an early tap is hung early as a whole, and its flops get delay back.
+  # A macro clock pin loads its net with 25 fF, so each macro gets a buffer
+  # of its own beside its pins. A gate of macros alone is hung early as a
+  # whole, and macros without one are hung by their buffers.
   set hangs {}
   foreach group $gated {
     set feed [$block findNet [dict get $group net]]
@@ -383,21 +401,14 @@ if {$step eq "tree"} {
       lappend drivers [list [[$block findInst [get_full_name $buffer]] findITerm A] $iterms]
     }
     estimate_parasitics -placement
-    set shallow [expr {$gate ne "" && [arrival [iterm_name [$gate findITerm GCLK]]] > $target - 25.0}]
-    if {[dict get $group source] eq "" && $shallow} {
-      set clock_pin [$gate findITerm CLK]
-      dict set group source [$clock_pin getNet]
-      $clock_pin disconnect
-    }
-    if {[dict get $group source] ne ""} {
+    if {$dedicated} {
       lappend hangs [dict create pin [$gate findITerm CLK] root [dict get $group source] \
-        macros [lmap member [dict get $group members] {lindex $member 0}] target $target offset $offset \
-        feed [expr {$dedicated ? "" : $feed}]]
+        macros [lmap member [dict get $group members] {lindex $member 0}] target $target offset $offset]
     } else {
       foreach driver $drivers {
         lassign $driver input iterms
         $input disconnect
-        lappend hangs [dict create pin $input root $feed macros $iterms target $target offset $offset feed ""]
+        lappend hangs [dict create pin $input root $feed macros $iterms target $target offset $offset]
       }
     }
   }
@@ -442,16 +453,19 @@ if {$step eq "tree"} {
     set pin [dict get $hang pin]
     set target [dict get $hang target]
     set macros [dict get $hang macros]
+    # A root mux drives the whole trunk, so its net takes no tap. On post-4
+    # two taps there slowed the mux from 28 to 54 ps and every flop by about
+    # 40 ps.
     set candidates {}
     foreach net [tree_nets [dict get $hang root]] {
       set driver [driver_pin $net]
-      if {$driver eq ""} continue
+      if {$driver eq "" || [$driver getInst] in $roots} continue
       lappend candidates [list $net [distance $driver $pin]]
     }
 
-    # Tree nets from the nearest one up to the root, each tried in turn. The
+    # Tree nets from the nearest one up to the trunk, each tried in turn. The
     # accumulator banks lie at the far east, ten stages from the root mux,
-    # so the walk may go all the way up the trunk.
+    # so the walk may go up to the net below the mux.
     set net [lindex [lsort -real -index 1 $candidates] 0 0]
     set tried {}
     while {$net ne "NULL" && [llength $tried] < 12} {
@@ -462,6 +476,8 @@ if {$step eq "tree"} {
       set driver [[driver_pin $net] getInst]
       if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
       set net [[$driver findITerm A] getNet]
+      set up [driver_pin $net]
+      if {$up eq "" || [$up getInst] in $roots} break
     }
     set ahead [lsort -real -decreasing -index 1 [lmap trial $tried {
       if {[lindex $trial 1] > $target + 5.0} continue
@@ -495,42 +511,19 @@ if {$step eq "tree"} {
       incr count
     }
 
-    # Flops behind an early gate
-    # They are early by as much, so delay buffers go in at the root of their
-    # own tree until they are back at the clk_core mean.
-    set feed [dict get $hang feed]
-    if {$feed ne ""} {
-      set roots [lmap iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal] || [string match clkmacro* [[$iterm getInst] getName]]} continue
-        iterm_name $iterm
-      }]
-      set flops {}
-      foreach net [tree_nets $feed] {
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lappend flops [iterm_name $iterm]
-          }
-        }
-      }
-      lassign [center [[driver_pin $feed] getInst]] x y
-      set delays 0
-      while {[llength $roots] && [llength $flops] && $delays < 8} {
-        set early [expr {$core_mean - [mean [lmap flop $flops {arrival $flop}]]}]
-        if {$early < 10.0} break
-        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -load_pins $roots \
-          -location [list [um $x] [um $y]] -buffer_name clkdelay -net_name clkdelay_net
-        estimate_parasitics -placement
-        incr delays
-      }
-      puts [format "flops behind [iterm_name $pin]: %d, %d delay buffers" [llength $flops] $delays]
-    }
-
     set now [macro_arrival $macros]
     foreach macro $macros {
       lappend results [list [iterm_name $macro] [dict get $hang offset] $target [arrival [iterm_name $macro]] $count]
     }
     puts [format "hang %-60s target %.1f ps, now %.1f ps, %d buffers" [iterm_name $pin] $target $now $count]
   }
+
+  # The taps load the tree nets that they hang on, so the flops are measured
+  # again before clk_cfg is balanced to them.
+  set core_arrivals [register_arrivals clk_core]
+  set core_mean [mean [dict values $core_arrivals]]
+  puts [format "clk_core after the taps: mean %.1f ps, spread %.1f ps" $core_mean \
+    [expr {[tcl::mathfunc::max {*}[dict values $core_arrivals]] - [tcl::mathfunc::min {*}[dict values $core_arrivals]]}]]
 
   # clk_cfg against clk_core
   # nlc_regs exchanges data with the core as if on one clock, so the smaller
