@@ -136,7 +136,8 @@ proc group_arrival {members scene} {
 # family on the extracted wires, which a change of size leaves valid, and
 # the size that gives the smallest of the larger SS and FF errors is kept.
 # While a tap is still off, the cells ahead of it that serve the taps alone
-# are tried in the same way, up to four stages.
+# are tried in the same way, up to six stages. The far accumulator bank's
+# tap is a buffer and a gate behind four repeaters.
 # The two corners are weighed together, because a tap that is mostly cells
 # speeds up at FF more than the flops' mean does. Extraction drops the
 # router's patches from the database in memory, so this session writes only
@@ -235,7 +236,7 @@ if {$::env(ECO_STEP) eq "measure"} {
     dict for {key members} $groups {
       set cost [tap_cost $members {*}[dict get $targets $key]]
       set net [[sta::sta_to_db_pin [sta::find_pin [lindex $members 0 0]]] getNet]
-      for {set level 0} {$level < 4 && [lindex $cost 0] > 5.0} {incr level} {
+      for {set level 0} {$level < 6 && [lindex $cost 0] > 5.0} {incr level} {
         set driver [tap_driver $net]
         if {$driver eq ""} break
         set first [[$driver getMaster] getName]
@@ -267,6 +268,74 @@ if {$::env(ECO_STEP) eq "measure"} {
     set sized [expr {[dict exists $chosen $key] ? [join [dict get $chosen $key] ", "] : ""}]
     puts $channel [format "%-64s %6d %+9.1f %+9.1f %+9.1f %+9.1f  %s" $key [lindex $members 0 1] \
       [lindex $start 1] [lindex $start 2] [lindex $cost 1] [lindex $cost 2] $sized]
+  }
+  close $channel
+
+  # Slew on the extracted wires
+  # On post-4 a BUFx10 from placement drove a 124-pin select net with a
+  # 0.353 ns edge at SS and 0.371 ns at FF, over Liberty's 0.32 ns, where the
+  # global-route estimate had passed it. The driver of every pin over 0.30 ns
+  # is tried in its larger sizes, and the smallest that brings its loads
+  # under that is kept. Where none does, the wire itself is too long for its
+  # loads (BUFx24 still gave 0.355 ns on that net), so the net is split in
+  # the edit session.
+  set slew_bound 300.0
+  proc slow_drivers {bound} {
+    global block
+    set drivers {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {![string is double -strict $slew] || $slew <= $bound} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] [$iterm getNet]
+          }
+        }
+      }
+    }
+    return $drivers
+  }
+  proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    return $worst
+  }
+  set channel [open $report_dir/eco_slew.txt w]
+  dict for {name net} [slow_drivers $slew_bound] {
+    set inst [$block findInst $name]
+    set first [[$inst getMaster] getName]
+    set before_slew [net_slew $net]
+    set best [list $before_slew $first [[$inst getMaster] getWidth]]
+    foreach master [upsizes $first] {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set slew [net_slew $net]
+      set width [[$inst getMaster] getWidth]
+      set best_meets [expr {[lindex $best 0] <= $slew_bound}]
+      if {($slew <= $slew_bound && (!$best_meets || $width < [lindex $best 2])) ||
+          (!$best_meets && $slew < [lindex $best 0])} {
+        set best [list $slew $master $width]
+      }
+    }
+    if {[lindex $best 0] > $slew_bound} {
+      $inst swapMaster [[ord::get_db] findMaster $first]
+      puts $sizes [list split [$net getName]]
+      puts $channel [format "%-24s %-24s split, %7.1f ps with %s" $name $first $before_slew [lindex $best 1]]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    if {[lindex $best 1] ne $first} {
+      puts $sizes [list $name [lindex $best 1]]
+    }
+    puts $channel [format "%-24s %-24s %-24s %7.1f ps %7.1f ps" $name $first [lindex $best 1] $before_slew [lindex $best 0]]
   }
   close $channel
 
@@ -345,9 +414,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Sizes from the measurement, taps and setup paths
+set splits {}
 set channel [open $::env(ECO_SIZES)]
 while {[gets $channel line] >= 0} {
   lassign $line name master
+  if {$name eq "split"} {
+    lappend splits $master
+    continue
+  }
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 close $channel
@@ -372,6 +446,32 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
 }
+
+# Nets with slow edges
+# The loads are taken in order of x, at most 32 to a buffer placed at
+# their centre.
+set split_cell BUFx6f_ASAP7_75t_L
+foreach net_name $splits {
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + 31) / 32}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+    insert_buffer -buffer_cell $split_cell -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list [um $x] [um $y]] -buffer_name ecosplit -net_name ecosplit_net
+  }
+  puts "$net_name: [llength $loads] loads on $groups buffers"
+}
+estimate_parasitics -global_routing
 
 # Hold
 # Setup is sized on the extracted wires above. A setup repair on the global
@@ -474,10 +574,42 @@ close $channel
 # with them the router found none for pin A of _104062_ on post-4, three
 # times. They are computed again on the edited placement first.
 pin_access
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231, pin A of _104062_ on post-4). The wires of
+# every net on that pin's cell are taken off too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -file $report_dir/eco_route.log {
+      detailed_route \
+        -output_drc $report_dir/eco_drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    }
+  } message]
+  if {!$failed} break
+  set channel [open $report_dir/eco_route.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+    error "the ECO route stopped on $message"
+  }
+  foreach {line pin_name} $pins {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "the ECO route stopped at $pin_name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set channel [open $report_dir/eco_summary.txt a]
+    puts $channel "eco route attempt $attempt: no access point at $pin_name, its cell's nets taken off"
+    close $channel
+  }
+}
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]
