@@ -374,6 +374,14 @@ capture buffers A and B, the window, spectrum banks 0 and 1, accumulator banks
 0 and 1, and the whole FFT. Every gate is held open while its domain's
 synchronised reset is asserted, so the registers behind it see the reset.
 
+The SRAM clock pins are scheduled early, and the FFT's gate sits deep in its
+own tree of about 4,900 flops, so no tap below it can be early enough. The
+clock tree stage therefore gives the macros behind a gate that also clocks
+flops (the FFT and both spectrum banks) a copy of that gate, with the same
+enable and test enable, and hangs the copy early on the register tree. The
+gates of macros alone (capture buffers, window, accumulator banks) are hung
+early as they are.
+
 Resets
 ======
 
