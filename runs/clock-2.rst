@@ -1,6 +1,6 @@
-==================================
+==============================================
 clock-2: SLVT clock cells and the tree's shape
-==================================
+==============================================
 
 post-3 missed the 350 ps clk_core insertion target by 34.7 ps on average and
 69.4 ps at the latest flop (384.7 and 419.4 ps at SS, extracted). clock-1 had

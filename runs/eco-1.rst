@@ -1,6 +1,6 @@
-=====================================
+======================================
 eco-1: the ECO stage on post-3's route
-=====================================
+======================================
 
 post-3 left three classes that only the routed wires show: setup at SS in
 func mode (-10.5 ps), the SRAM taps (up to 35.5 ps early at SS against the

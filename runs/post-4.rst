@@ -1,6 +1,6 @@
-================================================
+=================================================
 post-4: SLVT clock tree, ECO stage and flop names
-================================================
+=================================================
 
 post-4 is one ``make signoff HANDOFF_RUN=post-4`` from a clean clone, started
 at 92efb81 and continued in the same build after each change to the ECO
