@@ -579,14 +579,9 @@ pin_access
 # ECO did not touch (DRT-1231, pin A of _104062_ on post-4). The wires of
 # every net on that pin's cell are taken off too, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -file $report_dir/eco_route.log {
-      detailed_route \
-        -output_drc $report_dir/eco_drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    }
-  } message]
+  # tee runs its command as a list of words, without substitution.
+  set route [list detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  set failed [catch {tee -file $report_dir/eco_route.log $route} message]
   if {!$failed} break
   set channel [open $report_dir/eco_route.log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
