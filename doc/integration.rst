@@ -9,26 +9,19 @@ towards the AXI4-Lite fabric and the test controller. Inside, the block is
 one flat level in ASAP7 with 22 SRAM macros, built for 1.1 GHz at SS
 (0.63 V, 100 C).
 
-The block is not signed off yet. The run post-4 carries every change since
-post-3 that the chip sees: SLVT clock buffers, gates and root muxes,
-repeaters every 60 um on clk_scan and test_mode from the east pins to the
-west clock muxes, port buffers on scan_en and the scan_out ports, flop names
-kept through synthesis, an ECO stage that sizes the SRAM tap drivers and the
-cells of the worst setup paths on extracted wires, and corrected views.
-post-4's ECO stage stopped on a pin without an access point in the detailed
-route (DRT-1231), so its final database, views and hand-off set were built
-from its routed database without the ECO, and its sign-off ran on that
-database (25 checks pass, electrical fails on data-pin slew). The figures
-marked post-4 come from that database or from its routed database before
-the ECO. Every other figure still comes from post-3 and names it. The open
-items are listed at the end.
+The block is not signed off yet. The figures below come from the run post-5,
+its final database and its hand-off set, unless they name post-3. post-5
+reached GDS with every stage and its ECO, and its sign-off passes every
+check but slack, which misses hold in shift mode at FF by 2.4 ps on one AXI
+input path. The skew schedule also misses its 15 ps tolerance. Both are
+listed at the end, with what they mean for the chip.
 
 Hand-off set
 ============
 
 ``make handoff`` collects the set into ``build/nlc/handoff`` from one final
 database and one checkout, and ``make signoff`` runs it after the clock
-targets. Name the run on the command line (``make handoff HANDOFF_RUN=post-4``)
+targets. Name the run on the command line (``make handoff HANDOFF_RUN=post-5``)
 so that the manifest carries it.
 
 ====================== ================================================================
@@ -117,8 +110,8 @@ so the chip must not route over the block on those layers.
 The specification allows 2.5% static drop on each rail. That limit covers
 the block from its M9 pins to its cells, and the chip's drop from the pads
 to those pins adds to it, so the chip must keep its own share within its
-total budget less 2.5%. On post-3 the block used 2.25% on VDD (15.8 mV of
-0.7 V at TT) and 1.83% on VSS (12.8 mV), with 98.7 mW in the sustained
+total budget less 2.5%. On post-5 the block uses 2.02% on VDD (14.1 mV of
+0.7 V at TT) and 2.28% on VSS (15.9 mV), with 101.1 mW in the sustained
 workload and the SRAM powers of the specification.
 
 Clocks
@@ -126,12 +119,12 @@ Clocks
 
 ============ ========= ================================= =========================
 clock        period    source                            mean arrival at flops,
-                                                         SS / FF (post-3)
+                                                         SS / FF (post-5)
 ============ ========= ================================= =========================
-clk_core     909 ps    ADC clock divider                 384.7 / 247.3 ps
-clk_cfg      1,818 ps  same divider, divided by two,     362.4 / 233.3 ps
+clk_core     909 ps    ADC clock divider                 310.8 / 222.9 ps
+clk_cfg      1,818 ps  same divider, divided by two,     327.5 / 228.0 ps
                        edge-aligned with clk_core
-clk_scan     10 ns     test controller, shift mode only  546.1 / 349.0 ps
+clk_scan     10 ns     test controller, shift mode only  563.7 / 364.2 ps
 ============ ========= ================================= =========================
 
 clk_cfg is divided by two from the source of clk_core and its rising edges
@@ -148,13 +141,11 @@ block has the same internal tree, so the chip balances the eight clk_core
 pins to one arrival, and the eight clk_cfg pins to the same. A clock tree
 tool that balances to the flops can take the block's insertion from the
 timing model (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-clk_core, 277.2 and 429.2 ps at SS in post-3's model, which include the SRAM
+clk_core, 248.4 and 350.1 ps at SS in post-5's model, which include the SRAM
 pins scheduled early). The specification budgets at most 350 ps from the pin
-to the flops without an offset. post-3 needs 384.7 ps on average at SS
-(419.4 ps at the latest flop), so the chip's paths to and from the channel
-see the clk_core flops 35 ps later than planned. On post-4's routed database,
-before the ECO, the SLVT tree brings the mean down to 361.3 ps at SS
-(247.1 ps at FF), which is still 11 ps over the budget.
+to the flops without an offset. post-5 needs 310.8 ps on average at SS and
+342.8 ps at the latest flop (222.9 ps on average at FF), with 53.7 ps of
+skew, so the chip may plan on the budget.
 
 clk_scan is asynchronous to both functional clocks and is used for shifting
 only. It reaches every flop through the clock muxes at the two functional
@@ -248,48 +239,47 @@ chains                   clock tree  flops
 2                        clk_cfg     677
 ======================== =========== ==========
 
-On post-4 the 16 chains hold all 9,540 flops, so a full load takes 677
+On post-5 the 16 chains hold all 9,540 flops, so a full load takes 677
 shifts. The scan flop of ASAP7 (``SDFH``) has only an inverted output, so
 every flop stores the complement of what the flop before it holds. The flop
 at position p of a chain (0 at scan_in) holds the bit shifted in when p is
 even and its complement when p is odd, and a chain of odd length (every
 chain but 0 and 8) delivers the complement of the shifted bits at scan_out.
 ``scan_chains.txt`` lists every flop with its position and this inversion.
-post-4 has not reached its shift simulation. On post-3 one passed through
-all 16 chains of its final netlist, which held 9,592 flops (594 to 679 a
-chain) from a synthesis that did not keep the flop names. The chains of the
-two runs differ, so ``scan_chains.txt`` must come from the same hand-off set
-as the netlist.
+On post-5 a shift simulation passed through all 16 chains of the final
+netlist. The chains differ from run to run, so ``scan_chains.txt`` must come
+from the same hand-off set as the netlist.
 
 Skew schedule
 =============
 
 Every SRAM clock pin is scheduled 60 ps early at SS, which covers the
 macros' 50 ps input hold and gives their reads more of the cycle. The offset
-is scaled with the tree to 38.6 ps at FF. No flop has an offset. The
-intended latency is the mean of the clk_core flops plus the offset.
+is scaled with the tree to 43.0 ps at FF. No flop has an offset. The
+intended latency is the mean of the clk_core flops plus the offset, 250.8 ps
+at SS and 179.9 ps at FF on post-5.
 
-=============================== ===== =============== ============== ==============
-SRAM clock pins                 pins  intended SS /   routed SS      routed FF
-                                      FF (ps)         (ps)           (ps)
-=============================== ===== =============== ============== ==============
-capture buffers A and B         2     324.7 / 208.7   289.5 to 290.3 178.5 to 179.0
-window                          1     324.7 / 208.7   320.2          181.1
-FFT stage 1 delay line          2     324.7 / 208.7   318.2 to 330.1 195.0 to 202.7
-FFT stages 2 to 4 delay lines   3     324.7 / 208.7   296.9 to 300.8 184.1 to 184.5
-spectrum banks 0 and 1          6     324.7 / 208.7   289.2 to 290.5 178.8 to 183.2
-accumulator bank 0, rclk, wclk  8     324.7 / 208.7   321.4 to 324.9 202.7 to 206.5
-accumulator bank 1, rclk, wclk  8     324.7 / 208.7   301.2 to 302.6 189.7 to 191.1
-=============================== ===== =============== ============== ==============
+=============================== ===== ================ ================
+SRAM clock pins                 pins  routed SS (ps)   routed FF (ps)
+=============================== ===== ================ ================
+capture buffers A and B         2     257.0 to 257.3   175.3 to 175.5
+window                          1     260.7            164.4
+FFT stage 1 delay line          2     257.5 to 257.7   158.6 to 158.9
+FFT stages 2 to 4 delay lines   3     260.4 to 264.7   161.2 to 165.3
+spectrum bank 0                 3     261.6 to 266.5   173.4 to 178.4
+spectrum bank 1                 3     263.7 to 266.7   171.7 to 174.5
+accumulator bank 0, rclk, wclk  8     266.6 to 269.2   186.5 to 188.8
+accumulator bank 1, rclk, wclk  8     266.8 to 268.5   173.6 to 175.2
+=============================== ===== ================ ================
 
 ``skew_schedule.csv`` gives every pin in both modes with its written reason.
-The specification allows 15 ps between intended and routed latency, and
-post-3 misses that by up to 35.5 ps early at SS. On post-4's routed
-database, before the ECO, the pins were up to 80.9 ps early at SS and
-59.2 ps at FF (spectrum banks), and the ECO's measurement found that sizing
-the tap drivers leaves the spectrum banks up to 47.3 ps early at FF. An early
-SRAM clock eases hold at the macros and costs setup on the paths that they
-capture, which is inside the block and already counted in its slack.
+The specification allows 15 ps between intended and routed latency. post-5
+misses that by up to 18.4 ps late at SS (both accumulator banks) and
+21.3 ps early at FF (FFT stage 1). Every SRAM clock is still 42 to 54 ps
+ahead of the flops at SS and 34 to 64 ps at FF. An early SRAM clock eases
+hold at the macros and costs setup on the paths that they capture, which
+is inside the block and already counted in its slack, so the misses do not
+reach the chip.
 
 SRAM timing views
 =================
@@ -302,44 +292,22 @@ every figure of the timing models that such a path sets.
 Not signed off
 ==============
 
-These items stand open in the sign-off list with post-3's figures. post-4
-has not reached the final database on which they are measured, so its
-column gives what it measured on its routed database before the ECO, where
-it has a figure.
+Two items stand open in the sign-off list after post-5.
 
-===================== ====================== ====================== ======================
-item                  post-3                 post-4, routed,        required
-                                             before the ECO
-===================== ====================== ====================== ======================
-setup at SS, func     -10.5 ps on 19 of      +1.0 ps                0 ps or more
-                      21,212 endpoints,
-                      inside the
-                      cross-spectrum unit
-clk_core insertion    384.7 ps mean,         361.3 ps mean at SS,   350 ps at most
-                      419.4 ps max at SS     193 clock leaves with
-                                             a flop after 344 ps
-skew schedule         up to 35.5 ps early    up to 80.9 ps early    within 15 ps
-                      at SS, 30.2 ps at FF   at SS, 59.2 ps at FF
-electrical            clk_scan and           not measured           0.32 ns slew at most,
-                      test_mode reach the                           and a buffer on every
-                      west clock muxes with                         port
-                      0.51 ns edges, and
-                      scan_en and the 16
-                      scan_out ports have
-                      no port buffer
-rtl                   s_axi_wready           not run                every output and next
-                      unmatched, and 2,123                          state of the netlist
-                      of 7,960 next states                          matches the RTL
-                      differ
-===================== ====================== ====================== ======================
+===================== ================================ ======================
+item                  post-5                           required
+===================== ================================ ======================
+hold in shift mode    -2.4 ps at FF and -0.08 ps at TT 0 ps or more
+                      on 2 of 30,660 endpoints,
+                      s_axi_wdata[1] to
+                      u_regs.wdata[1]_reg
+skew schedule         up to 18.4 ps late at SS and     within 15 ps
+                      21.3 ps early at FF
+===================== ================================ ======================
 
-The setup miss is inside the block and does not change the port budgets. The
-insertion affects the chip as described under Clocks. The slow test-mode
-edges affect shift only.
-
-The abstract and the timing models of post-3 were written before two fixes
-to the view script, so they should be taken from the next run's hand-off.
-In post-3's abstract the keep-out is obstructed on M1 to M7 like the rest of
-the block, and M8 and M9 are left open along a 0.181 um strip at the south
-edge. In post-3's models the SDC's 5 or 10 fF port load is counted twice, so
-clock to output is 8 to 16 ps too slow at SS.
+The hold miss is on an AXI input in shift mode only, where the input delay
+counts from the clk_scan flops' mean arrival and the register sits on the
+later clk_cfg tree. It does not touch functional mode. At the chip it means
+that, until the fix, the chip must hold s_axi_wdata[1] for 2.4 ps past the
+mean clk_scan arrival at FF while shifting, where the budget asks for 0 ps. The skew schedule miss stays inside
+the block, as described under Skew schedule.

@@ -21,6 +21,7 @@ post-3      9cd70ba sign-off         -10.5 ps  -89.8 ps    +0.6 ps   0          
 clock-2     9cd70ba clock tree only                                                                    clock-2.rst
 eco-1       9cd70ba ECO on route     -10.5 ps  -41.8 ps    +0.6 ps              0     10,631.5 um2     eco-1.rst
 post-4      92efb81 sign-off, no ECO +1.0 ps   0.0 ps      +8.4 ps   0          0     10,569.5 um2     post-4.rst
+post-5      0b2ec27 sign-off         +8.8 ps   0.0 ps      -2.4 ps   0          0     10,472.6 um2     post-5.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -57,3 +58,9 @@ wires that the flow now uses. post-4 is
 the whole chain from a clean clone of 92efb81 with every fix since post-3.
 Its ECO route stopped on DRT-1231, so its sign-off ran on the routed
 database without the ECO (post-4.rst).
+post-5 is the whole chain from a clean clone of 0b2ec27, taken to ffd97a6
+(ECO and document changes only) before its ECO stage ran. Its hold figure is
+shift mode at FF, on one AXI input path. Func hold is +5.5 ps at FF. Its sign-off
+failed slack on that path and electrical only on a stale pending row, and
+the skew schedule target missed by 3.4 ps at SS and 6.3 ps at FF
+(post-5.rst).

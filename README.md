@@ -10,18 +10,18 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 ![Floorplan of the routed nlc: macros by function, the fuse keep-out and the pin sides](runs/nlc_layout.png)
 
-The design is **not signed off**. The last whole run is post-4
-(`runs/post-4.rst`): one `make signoff` from a clean clone of 92efb81,
-continued at 9809192, whose later changes touch only the ECO stage. It
-reached a routed database with no violation, but its ECO route stopped on a
-pin without an access point (DRT-1231), so its sign-off ran on the routed
-database without the ECO: fill, GDS, views and hand-off set from
-`make post`, then the four-state and scan-shift simulations (pass), the clock
-and cell targets, `make handoff` (model check 22 of 22) and
-`signoff run --record`. The sign-off passed 25 checks, rtl, slack and
-structure among them for the first time, and failed electrical on 50 data
-pins at 0.353 ns against 0.32 ns. Every miss stands in `signoff/pending` with
-its figure and cause.
+The design is **not signed off**. The last whole run is post-5
+(`runs/post-5.rst`): one `make signoff` from a clean clone of 0b2ec27, taken
+to ffd97a6 before its ECO stage ran (the commits between change only the
+ECO stage and documents). It reached GDS with the ECO routed to 0 violations, the views,
+the hand-off set and the whole sign-off. The sign-off passes 27 checks and
+fails two: slack, on hold in shift mode at FF (-2.4 ps on one AXI input
+path), and electrical only because its pending row named post-4's slew miss,
+which post-5 no longer has. Of the project's own scripts, every target
+passes but the skew schedule (up to 18.4 ps late at SS and 21.3 ps early at
+FF against 15 ps). Both misses stand in `signoff/pending` with their figure
+and cause. `signoff run --release` on the same build gives SIGNOFF FAIL for
+the same reasons, so no release is made.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -31,59 +31,60 @@ and is fixed in `flow/pnr.mk`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-4, 92efb81 | met |
-| setup at SS, func | WNS >= 0 at 909 ps | +1.0 ps, extracted (post-3: -10.5 ps) | post-4 without ECO | met |
-| setup at SS, shift | WNS >= 0 at 10 ns | +840.4 ps, extracted | post-4 without ECO | met |
-| hold at SS and FF, both modes | WNS >= 0 | +8.4 ps at FF in both modes, extracted | post-4 without ECO | met |
-| clk_core insertion delay | <= 350 ps at flops without an offset | 361.3 ps mean, 408.1 ps max at SS (4,960 of 8,863 flops over); 247.1 ps mean at FF | post-4, `make targets` | missed |
-| clock skew | <= 80 ps apart from scheduled offsets | clk_core 129.8 ps at SS, 106.5 ps at FF; clk_cfg 16.0 ps; clk_cfg against clk_core 68.4 ps | post-4, `make targets` | missed (post-3: 75.0 ps, met) |
-| skew schedule | routed latency within 15 ps of intended | up to 80.9 ps early at SS, 59.2 ps at FF | post-4, `make targets` | missed |
-| hold buffers | < 10% of standard-cell area | 4.16% (6,036 cells) | post-4, `make targets` | met |
-| SLVT share | <= 25% of cells | 1.21% | post-4, `make targets` | met |
-| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | post-4, `make targets` | met, frozen |
-| keep-out | 30 x 24 um through M7, north centre | open on M1 to M7 in the abstract | post-4, `make handoff` | met |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-4, sign-off `routing` | met |
-| static IR drop | <= 2.5% per rail | pass | post-4, sign-off `ir` | met |
-| slew | <= 0.32 ns | 0.353 ns at SS on 50 data pins (0.371 ns at FF) | post-4, sign-off `electrical` | missed |
-| cells | <= 100,000 (the specification's ceiling) | 70,318 synthesized, 75,035 final | post-4 | met |
+| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-5, ffd97a6 | met |
+| setup at SS, func | WNS >= 0 at 909 ps | +8.8 ps, extracted | post-5, sign-off `slack` | met |
+| setup at SS, shift | WNS >= 0 at 10 ns | +846.1 ps, extracted | post-5, sign-off `slack` | met |
+| hold at SS and FF, func | WNS >= 0 | +5.5 ps at FF, +30.1 ps at SS, extracted | post-5, sign-off `slack` | met |
+| hold at SS and FF, shift | WNS >= 0 | -2.4 ps at FF on 2 of 30,660 endpoints (s_axi_wdata[1]), +8.0 ps at SS | post-5, sign-off `slack` | missed |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 310.8 ps mean, 342.8 ps max at SS (post-4: 361.3 and 408.1 ps); 222.9 ps mean at FF | post-5, `make targets` | met |
+| clock skew | <= 80 ps apart from scheduled offsets | clk_core 53.7 ps at SS, 54.0 ps at FF; clk_cfg 14.7 ps; clk_cfg against clk_core 36.6 ps | post-5, `make targets` | met |
+| skew schedule | routed latency within 15 ps of intended | up to 18.4 ps late at SS (accumulator banks) and 21.3 ps early at FF (FFT stage 1) | post-5, `make targets` | missed |
+| hold buffers | < 10% of standard-cell area | 3.32% (4,764 cells) | post-5, `make targets` | met |
+| SLVT share | <= 25% of cells | 1.12% | post-5, `make targets` | met |
+| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | post-5, `make targets` | met, frozen |
+| keep-out | 30 x 24 um through M7, north centre | open on M1 to M7 in the abstract | post-5, `make handoff` | met |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-5, sign-off `routing` | met |
+| static IR drop | <= 2.5% per rail | 2.02% on VDD, 2.28% on VSS | post-5, sign-off `ir` | met |
+| slew | <= 0.32 ns | 0.281 ns at SS, 0.293 ns at FF (post-4: 0.353 ns) | post-5, sign-off `electrical` | met |
+| cells | <= 100,000 (the specification's ceiling) | 70,318 synthesized, 74,037 final | post-5 | met |
 
 The figures come from `runs/` (table in `runs/index.rst`, sign-off figures in
 `runs/signoff.csv`). Every timing figure rests on the typical-only SRAM views
 and is an estimate.
 
-## Sign-off of post-4
+## Sign-off of post-5
 
 | check | result |
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass |
 | size, equiv, rtl, structure, crossings | pass; rtl proves all 80 outputs, the rest of the next states equal over 64 random runs |
 | placement, macros, grid, routing, drc, lvs | pass; 0 router violations |
-| power, ir | pass; 101.2 mW at TT |
-| corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
-| slack | pass in both modes at SS and FF (+1.0 ps setup, +8.4 ps hold) |
-| electrical | **fail**: 50 data pins over the 0.32 ns slew limit, worst 0.353 ns at SS; port buffers and the clk_scan and test_mode nets pass |
-
-The verdict of the run was SIGNOFF FAIL, because the pending rows of rtl,
-slack and port buffers still named post-3's misses. Those rows are removed,
-and run again on the same build with `--only slack,electrical,rtl`, rtl and
-slack pass and electrical stands open under its row.
+| power, ir | pass; 101.1 mW at TT in the sustained workload |
+| corners, parasitics, clocks, sdc, constrained, exceptions, goals, record | pass |
+| slack | **fail**: hold in shift mode, -2.4 ps at FF and -0.08 ps at TT, s_axi_wdata[1] to u_regs.wdata[1]_reg; setup and hold in func mode pass (+8.8 ps, +5.5 ps) |
+| electrical | pass on every item (worst slew 0.293 ns at FF); fails only because its pending row from post-4 matched nothing, and the row is removed |
 
 ## What is closed and what is open
 
-Closed since post-3: setup at SS (+1.0 ps, extracted), the rtl comparison
-(synthesis keeps every flop and its name), port buffers on scan_en, test_mode
-and scan_out, the clk_scan and test_mode edges, the hand-off set with its
-manifest and model check, and the reset tests of the specification.
+Closed by post-5: the clk_core insertion delay (310.8 ps mean, 342.8 ps at
+the latest flop) and skew (53.7 ps), because no SRAM tap hangs on a root
+mux's net any more; the data-pin slew, because the ECO splits the one net
+that its driver could not bring under the limit; the ECO route, which now
+takes off the nets of a cell whose pin has no access point and routes
+again; and setup at SS in func mode (+8.8 ps). Closed earlier: the rtl
+comparison, port buffers on scan_en, test_mode and scan_out, the clk_scan
+and test_mode edges, the hand-off set with its manifest and model check, and
+the reset tests of the specification.
 
 Open, each listed in `signoff/pending`:
-- clk_core insertion delay and skew: SLVT clock cells took the tree stage
-  from 383 to 320 ps (`runs/clock-2.rst`), but the SRAM tap walk, allowed to
-  climb twelve tree nets, hung two taps on the root mux's own net, which
-  slowed every flop and spread the tree (361.3 ps mean, 129.8 ps skew);
-- the skew schedule, with the spectrum and capture taps up to 81 ps early;
-- slew on 50 data pins at 0.353 ns;
-- the ECO stage's route, which stops on DRT-1231 on post-4, so `make signoff`
-  stops at the ECO on this database.
+- hold in shift mode at FF: an AXI input's hold path runs from the
+  clk_scan reference flop on the clk_core tree to a flop on the clk_cfg
+  tree, 47 ps later at FF. The ECO repairs hold in func mode only, and a
+  shift-mode session in the ECO is the fix;
+- the skew schedule, after three attempts (`runs/post-5.rst`): the FFT
+  taps' latency falls further from SS to FF than the flops' does, so sizing
+  trades one corner for the other, and the far accumulator bank's tap is
+  22 ps late at the tree stage from the best tree net.
 
 ## Verification
 
@@ -91,14 +92,14 @@ Open, each listed in `signoff/pending`:
 |---|---|---|
 | reference model tests | 31 passed | `model/test_model.py` |
 | top-level testbench, 12 runs | all pass | `tb/nlc_tb.sv`, sign-off `bench` |
-| gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-3 |
-| coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-3 |
-| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-3 |
-| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-4 |
-| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-4 without ECO |
+| gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-5 |
+| coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-5 |
+| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-5 |
+| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-5 |
+| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-5 |
 | floorplan and scan targets | pass | `make check_floorplan`, CI |
 | early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early`, CI |
-| clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-3 |
+| clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-5 |
 
 Mutant survivors that no test can reach, because they change nothing at any
 output: the imaginary half of FFT stage 1's second delay-line word, which the
@@ -130,8 +131,8 @@ of each mode, the port budgets, the pin order, the scan chains, the skew
 schedule with its intended and routed latencies, a comparison of the SS
 model with the block's own timing, and a manifest with the commit, the run
 and a sha256 for every file. The integration notes describe the set for the
-chip team. post-4's set was built from its database without the ECO, and is not signed
-off.
+chip team. post-5's set comes from its final database, with the ECO, and is
+not signed off.
 
 ## Layout of the repository
 
