@@ -175,7 +175,13 @@ same files::
   FAIL  slack        34 of 36 items passed
           fail hold/shift/TT: -8e-05 ns (at least 0), s_axi_wdata[1] to u_regs.wdata[1]_reg/D
           fail hold/shift/FF: -0.00241 ns (at least 0), s_axi_wdata[1] to u_regs.wdata[1]_reg/D; 2 of 30660 endpoints miss
-  SIGNOFF FAIL nlc (not signed off): 27 passed; failed: slack, electrical
+  SIGNOFF FAIL nlc (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run passed the same checks and record too (27), and failed on
+the same two. With the pending rows corrected (the slew row removed, a row
+for the shift hold added), ``signoff run --only slack,electrical`` on the
+same build passed electrical and left slack open under its row (SIGNOFF
+PARTIAL).
 
 Slew now passes everywhere (worst 0.293 ns at FF), so the pending row is
 removed. The hold miss is new. In shift mode the AXI inputs count from the

@@ -2,16 +2,16 @@ name,figure,value
 nlc,bench_record_cycles,10752
 nlc,bench_steady_end_ns,75931
 nlc,bench_steady_start_ns,27064
-nlc,cell_area_um2,10569.5
+nlc,cell_area_um2,10472.6
 nlc,core_area_um2,40705.6
 nlc,die_area_um2,41154.8
 nlc,excepted_endpoints,40
 nlc,exceptions,9
-nlc,hold_slack_ns,0.008449
+nlc,hold_slack_ns,-0.00241
 nlc,max_delays_ns,0.909
 nlc,period_ns,0.909
-nlc,power_mw,101.212
-nlc,setup_slack_ns,0.000954
+nlc,power_mw,101.069
+nlc,setup_slack_ns,0.008845
 nlc,synth_cells,70318
-nlc,timed_endpoints,51936
-nlc,wire_length_um,423788
+nlc,timed_endpoints,51945
+nlc,wire_length_um,422857

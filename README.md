@@ -14,14 +14,16 @@ The design is **not signed off**. The last whole run is post-5
 (`runs/post-5.rst`): one `make signoff` from a clean clone of 0b2ec27, taken
 to ffd97a6 before its ECO stage ran (the commits between change only the
 ECO stage and documents). It reached GDS with the ECO routed to 0 violations, the views,
-the hand-off set and the whole sign-off. The sign-off passes 27 checks and
-fails two: slack, on hold in shift mode at FF (-2.4 ps on one AXI input
+the hand-off set and the whole sign-off. `signoff run --record` passes 26
+checks and fails two: slack, on hold in shift mode at FF (-2.4 ps on one AXI input
 path), and electrical only because its pending row named post-4's slew miss,
 which post-5 no longer has. Of the project's own scripts, every target
 passes but the skew schedule (up to 18.4 ps late at SS and 21.3 ps early at
 FF against 15 ps). Both misses stand in `signoff/pending` with their figure
-and cause. `signoff run --release` on the same build gives SIGNOFF FAIL for
-the same reasons, so no release is made.
+and cause. `signoff run --release` on the same build passes 27 checks (record
+among them) and gives SIGNOFF FAIL for the same two, so no release is made.
+With the pending rows corrected, `signoff run --only slack,electrical` on
+the same build passes electrical and leaves slack open under its row.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -60,7 +62,7 @@ and is an estimate.
 | size, equiv, rtl, structure, crossings | pass; rtl proves all 80 outputs, the rest of the next states equal over 64 random runs |
 | placement, macros, grid, routing, drc, lvs | pass; 0 router violations |
 | power, ir | pass; 101.1 mW at TT in the sustained workload |
-| corners, parasitics, clocks, sdc, constrained, exceptions, goals, record | pass |
+| corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
 | slack | **fail**: hold in shift mode, -2.4 ps at FF and -0.08 ps at TT, s_axi_wdata[1] to u_regs.wdata[1]_reg; setup and hold in func mode pass (+8.8 ps, +5.5 ps) |
 | electrical | pass on every item (worst slew 0.293 ns at FF); fails only because its pending row from post-4 matched nothing, and the row is removed |
 
@@ -119,7 +121,7 @@ pytest.
 |---|---|
 | `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
-| `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three hours) |
+| `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three and a half hours on 15 cores) |
 | `make handoff` | the hand-off set of the final database in `build/nlc/handoff`, with its abstract and timing model checked (about a minute and a half once the views are built) |
 | `make layout_image` | the picture above, from the final database |
 
