@@ -68,12 +68,15 @@ and is an estimate.
 
 ## What is closed and what is open
 
-Closed by post-5: the clk_core insertion delay (310.8 ps mean, 342.8 ps at
-the latest flop) and skew (53.7 ps), because no SRAM tap hangs on a root
-mux's net any more; the data-pin slew, because the ECO splits the one net
-that its driver could not bring under the limit; the ECO route, which now
-takes off the nets of a cell whose pin has no access point and routes
-again; and setup at SS in func mode (+8.8 ps). Closed earlier: the rtl
+Closed by post-5:
+- the clk_core insertion delay (310.8 ps mean, 342.8 ps at the latest flop)
+  and skew (53.7 ps), because no SRAM tap hangs on a root mux's net any more;
+- the data-pin slew, because the ECO splits the one net that no size of its
+  driver could bring under the limit;
+- the ECO route, which now takes off the nets of a cell whose pin has no
+  access point and routes again.
+
+Setup at SS in func mode stays met (+8.8 ps). Closed earlier: the rtl
 comparison, port buffers on scan_en, test_mode and scan_out, the clk_scan
 and test_mode edges, the hand-off set with its manifest and model check, and
 the reset tests of the specification.
