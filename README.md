@@ -12,8 +12,8 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 The design is **not signed off**. The last whole run is post-5
 (`runs/post-5.rst`): one `make signoff` from a clean clone of 0b2ec27, taken
-to ffd97a6 before its ECO stage ran (the commits between change only the
-ECO stage and documents). It reached GDS with the ECO routed to 0 violations, the views,
+to ffd97a6 before the ECO pass that made its final database (the commits
+between change only the ECO stage and documents). It reached GDS with the ECO routed to 0 violations, the views,
 the hand-off set and the whole sign-off. `signoff run --record` passes 26
 checks and fails two: slack, on hold in shift mode at FF (-2.4 ps on one AXI input
 path), and electrical only because its pending row named post-4's slew miss,
