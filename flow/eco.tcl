@@ -15,6 +15,59 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
+
+# Hold in shift mode
+# Shift mode is timed in a session of its own, because the SDC helper keeps
+# one record of reference pins a session. It reads the measure session's
+# extraction with the tap sizes applied. Every endpoint under 10 ps gets
+# enough RVT buffers, about 12 ps each at FF, to reach the hold margin. The
+# threshold leaves room for sign-off's own extraction, which read
+# u_regs.wdata[1]_reg 4.4 ps worse than this one on post-5 (-2.4 against
+# +2.0 ps at FF).
+if {$::env(ECO_STEP) eq "shift"} {
+  set_mode shift
+  define_scene ss_shift -mode shift -liberty $ss_libs
+  define_scene ff_shift -mode shift -liberty $ff_libs
+  read_sdc $::env(SDC_shift)
+  set_propagated_clock [all_clocks]
+
+  set channel [open $::env(ECO_SIZES)]
+  while {[gets $channel line] >= 0} {
+    lassign $line name master
+    if {$name in {split hold}} continue
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $channel
+  foreach scene {ss_shift ff_shift} {
+    read_spef -corner $scene $report_dir/eco_route.spef
+  }
+
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -scenes {ss_shift ff_shift} -slack_max 10 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $pin_name] || $slack < [dict get $worst $pin_name]} {
+      dict set worst $pin_name $slack
+    }
+  }
+  set sizes [open $::env(ECO_SIZES) a]
+  set report [open $report_dir/eco_shift_hold.txt w]
+  puts $report [format "shift hold on extracted wires: SS %.1f ps, FF %.1f ps, %d endpoints under 10 ps" \
+    [worst_slack -min -scene ss_shift] [worst_slack -min -scene ff_shift] [dict size $worst]]
+  dict for {pin_name slack} $worst {
+    if {[get_pins -quiet $pin_name] eq ""} {
+      error "shift hold miss at port $pin_name, which the ECO does not buffer"
+    }
+    set count [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / 12.0))}]
+    puts $sizes [list hold $pin_name $count]
+    puts $report [format "%-56s %6.1f ps  %d buffers" $pin_name $slack $count]
+  }
+  close $report
+  close $sizes
+  exit
+}
+
 set_mode func
 define_scene ss_func -mode func -liberty $ss_libs
 define_scene ff_func -mode func -liberty $ff_libs
@@ -415,11 +468,16 @@ global_route -start_incremental
 
 # Sizes from the measurement, taps and setup paths
 set splits {}
+set shift_holds {}
 set channel [open $::env(ECO_SIZES)]
 while {[gets $channel line] >= 0} {
-  lassign $line name master
+  lassign $line name master count
   if {$name eq "split"} {
     lappend splits $master
+    continue
+  }
+  if {$name eq "hold"} {
+    lappend shift_holds $master $count
     continue
   }
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
@@ -471,6 +529,29 @@ foreach net_name $splits {
   }
   puts "$net_name: [llength $loads] loads on $groups buffers"
 }
+estimate_parasitics -global_routing
+
+# Hold in shift mode
+# The buffers of the shift session go ahead of each listed pin where setup
+# at SS in functional mode leaves 30 ps a buffer. A scan input has no
+# functional path and is always buffered.
+set shift_buffers 0
+set channel [open $report_dir/eco_summary.txt a]
+foreach {pin_name count} $shift_holds {
+  set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max -scenes ss_func] 0]
+  if {$path ne "" && [get_property $path slack] < $::env(SETUP_MARGIN) + 30 * $count} {
+    puts $channel [format "shift hold at %s left, functional setup %.1f ps" $pin_name [get_property $path slack]]
+    continue
+  }
+  lassign [[$block findInst [file dirname $pin_name]] getLocation] x y
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin_name -location [list [um $x] [um $y]] \
+      -buffer_name hold -net_name hold_net
+    incr shift_buffers
+  }
+}
+puts $channel "shift hold: [llength [dict keys $shift_holds]] pins, $shift_buffers buffers"
+close $channel
 estimate_parasitics -global_routing
 
 # Hold

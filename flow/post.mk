@@ -130,17 +130,21 @@ $(ROUTE_ODB): $(BUILD_DIR)/route.md5
 
 # ECO on the routed database
 # The SRAM tap drivers are sized on extracted wires in a session that writes
-# only the sizes, then applied, repaired and routed again in a second one.
+# only the sizes, a second one lists the shift-mode hold misses on the same
+# wires, and a third applies both, repairs and routes again.
 $(ECO_ODB): $(BUILD_DIR)/eco.md5
 	@mkdir -p $(LOG_DIR)
 	$(POST_ENV) ECO_STEP=measure ECO_INPUT=$(ROUTE_ODB) ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 	  $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_measure.log; exit 1; }
+	$(POST_ENV) ECO_STEP=shift ECO_INPUT=$(ROUTE_ODB) ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+	  $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_shift.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_shift.log; exit 1; }
 	$(POST_ENV) ECO_STEP=edit ECO_INPUT=$(ROUTE_ODB) ECO_OUTPUT=$@.tmp ECO_SIZES=$(REPORT_DIR)/eco_sizes.txt \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 	  openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco.log; exit 1; }
 	mv $@.tmp $@
-	@cat $(REPORT_DIR)/eco_summary.txt $(REPORT_DIR)/eco_taps.txt
+	@cat $(REPORT_DIR)/eco_summary.txt $(REPORT_DIR)/eco_taps.txt $(REPORT_DIR)/eco_shift_hold.txt
 
 # Fill, final database, DEF, netlist and extracted timing of each mode
 $(FINAL_ODB): $(BUILD_DIR)/final.md5
