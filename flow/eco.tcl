@@ -65,6 +65,8 @@ if {$::env(ECO_STEP) eq "shift"} {
   }
   close $report
   close $sizes
+
+  file delete $report_dir/eco_route.spef
   exit
 }
 
@@ -446,8 +448,6 @@ if {$::env(ECO_STEP) eq "measure"} {
   puts $channel [join $setup_sized \n]
   close $channel
   close $sizes
-
-  file delete $report_dir/eco_route.spef
   exit
 }
 
@@ -543,7 +543,8 @@ foreach {pin_name count} $shift_holds {
     puts $channel [format "shift hold at %s left, functional setup %.1f ps" $pin_name [get_property $path slack]]
     continue
   }
-  lassign [[$block findInst [file dirname $pin_name]] getLocation] x y
+  set inst [sta::sta_to_db_inst [[lindex [get_pins $pin_name] 0] instance]]
+  lassign [$inst getLocation] x y
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin_name -location [list [um $x] [um $y]] \
       -buffer_name hold -net_name hold_net
