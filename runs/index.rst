@@ -22,6 +22,8 @@ clock-2     9cd70ba clock tree only                                             
 eco-1       9cd70ba ECO on route     -10.5 ps  -41.8 ps    +0.6 ps              0     10,631.5 um2     eco-1.rst
 post-4      92efb81 sign-off, no ECO +1.0 ps   0.0 ps      +8.4 ps   0          0     10,569.5 um2     post-4.rst
 post-5      0b2ec27 sign-off         +8.8 ps   0.0 ps      -2.4 ps   0          0     10,472.6 um2     post-5.rst
+eco-2       d7e069e ECO on post-5                          +7.4 ps              0                      post-6.rst
+post-6      d7e069e sign-off         +8.8 ps   0.0 ps      +7.1 ps   0          0     10,475.1 um2     post-6.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -64,3 +66,8 @@ shift mode at FF, on one AXI input path. Func hold is +5.5 ps at FF. Its sign-of
 failed slack on that path and electrical only on a stale pending row, and
 the skew schedule target missed by 3.4 ps at SS and 6.3 ps at FF
 (post-5.rst).
+eco-2 ran the ECO with its new shift-mode session on post-5's routed
+database, outside a whole run, and its hold figure is the worst in shift
+mode at FF on the flow's own extraction. post-6 is the whole chain from a
+clean clone of d7e069e, and its hold figure is sign-off's worst of both
+modes at FF. Its build, signed off again at 0c34f96, is release 1.0.

@@ -10,20 +10,20 @@ coefficients by a fraction of the error it measures. It is one flat block,
 
 ![Floorplan of the routed nlc: macros by function, the fuse keep-out and the pin sides](runs/nlc_layout.png)
 
-The design is **not signed off**. The last whole run is post-5
-(`runs/post-5.rst`): one `make signoff` from a clean clone of 0b2ec27, taken
-to ffd97a6 before the ECO pass that made its final database (the commits
-between change only the ECO stage and documents). It reached GDS with the ECO routed to 0 violations, the views,
-the hand-off set and the whole sign-off. `signoff run --record` passes 26
-checks and fails two: slack, on hold in shift mode at FF (-2.4 ps on one AXI input
-path), and electrical only because its pending row named post-4's slew miss,
-which post-5 no longer has. Of the project's own scripts, every target
-passes but the skew schedule (up to 18.4 ps late at SS and 21.3 ps early at
-FF against 15 ps). Both misses stand in `signoff/pending` with their figure
-and cause. `signoff run --release` on the same build passes 27 checks (record
-among them) and gives SIGNOFF FAIL for the same two, so no release is made.
-With the pending rows corrected, `signoff run --only slack,electrical` on
-the same build passes electrical and leaves slack open under its row.
+Release 1.0 is commit 0c34f96, built by the run post-6 (`runs/post-6.rst`):
+one `make signoff` from a clean clone of d7e069e with an empty build folder,
+then `make signoff` again in that clone at 0c34f96, which differs only in
+`signoff/pending` and the picture and found every stage up to date. It
+reached GDS with the ECO routed to 0 violations, the views, the hand-off set
+and the whole sign-off. At 0c34f96 `signoff run --release` gives
+**SIGNOFF PASS** for nlc (29 checks pass, none fails), and so does the
+`signoff run --record` of `make signoff` (28 pass).
+
+The design is **not signed off**, because one target of the project's own
+scripts is missed: the skew schedule, up to 18.3 ps late at SS and 21.3 ps
+early at FF against 15 ps, after three attempts. It stands in
+`signoff/pending` with its figure and cause. Every other target and every
+check of the sign-off passes.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -31,65 +31,69 @@ and is fixed in `flow/pnr.mk`.
 
 ## Targets and measured results
 
-| target | limit | measured | run, commit | state |
-|---|---|---|---|---|
-| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | post-5, ffd97a6 | met |
-| setup at SS, func | WNS >= 0 at 909 ps | +8.8 ps, extracted | post-5, sign-off `slack` | met |
-| setup at SS, shift | WNS >= 0 at 10 ns | +846.1 ps, extracted | post-5, sign-off `slack` | met |
-| hold at SS and FF, func | WNS >= 0 | +5.5 ps at FF, +30.1 ps at SS, extracted | post-5, sign-off `slack` | met |
-| hold at SS and FF, shift | WNS >= 0 | -2.4 ps at FF on 2 of 30,660 endpoints (s_axi_wdata[1]), +8.0 ps at SS | post-5, sign-off `slack` | missed |
-| clk_core insertion delay | <= 350 ps at flops without an offset | 310.8 ps mean, 342.8 ps max at SS (post-4: 361.3 and 408.1 ps); 222.9 ps mean at FF | post-5, `make targets` | met |
-| clock skew | <= 80 ps apart from scheduled offsets | clk_core 53.7 ps at SS, 54.0 ps at FF; clk_cfg 14.7 ps; clk_cfg against clk_core 36.6 ps | post-5, `make targets` | met |
-| skew schedule | routed latency within 15 ps of intended | up to 18.4 ps late at SS (accumulator banks) and 21.3 ps early at FF (FFT stage 1) | post-5, `make targets` | missed |
-| hold buffers | < 10% of standard-cell area | 3.32% (4,764 cells) | post-5, `make targets` | met |
-| SLVT share | <= 25% of cells | 1.12% | post-5, `make targets` | met |
-| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | post-5, `make targets` | met, frozen |
-| keep-out | 30 x 24 um through M7, north centre | open on M1 to M7 in the abstract | post-5, `make handoff` | met |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | post-5, sign-off `routing` | met |
-| static IR drop | <= 2.5% per rail | 2.02% on VDD, 2.28% on VSS | post-5, sign-off `ir` | met |
-| slew | <= 0.32 ns | 0.281 ns at SS, 0.293 ns at FF (post-4: 0.353 ns) | post-5, sign-off `electrical` | met |
-| cells | <= 100,000 (the specification's ceiling) | 70,318 synthesized, 74,037 final | post-5 | met |
+Every figure comes from post-6, built from d7e069e and signed off at 0c34f96.
 
-The figures come from `runs/` (table in `runs/index.rst`, sign-off figures in
-`runs/signoff.csv`). Every timing figure rests on the typical-only SRAM views
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| throughput | a record every 10,752 cycles | 10,752 (bench `workload`) | sign-off `bench` | met |
+| setup at SS, func | WNS >= 0 at 909 ps | +8.8 ps, extracted | sign-off `slack` | met |
+| setup at SS, shift | WNS >= 0 at 10 ns | +846.1 ps, extracted | sign-off `slack` | met |
+| hold at SS, TT and FF, func | WNS >= 0 | +7.4 ps at FF, +17.1 ps at TT, +30.8 ps at SS, extracted | sign-off `slack` | met |
+| hold at SS, TT and FF, shift | WNS >= 0 | +7.1 ps at FF, +17.1 ps at TT, +30.4 ps at SS (post-5: -2.4 ps at FF) | sign-off `slack` | met |
+| clk_core insertion delay | <= 350 ps at flops without an offset | 310.8 ps mean, 342.9 ps max at SS; 222.9 ps mean at FF | `make targets` | met |
+| clock skew | <= 80 ps apart from scheduled offsets | clk_core 53.7 ps at SS, 54.1 ps at FF; clk_cfg 14.5 ps; clk_cfg against clk_core 36.4 ps | `make targets` | met |
+| skew schedule | routed latency within 15 ps of intended | up to 18.3 ps late at SS (accumulator banks) and 21.3 ps early at FF (FFT stage 1) | `make targets` | missed |
+| hold buffers | < 10% of standard-cell area | 3.34% (4,799 cells) | `make targets` | met |
+| SLVT share | <= 25% of cells | 1.12% | `make targets` | met |
+| outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | `make targets` | met, frozen |
+| keep-out | 30 x 24 um through M7, north centre | open on M1 to M7 in the abstract | `make handoff` | met |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | sign-off `routing` | met |
+| static IR drop | <= 2.5% per rail | 2.02% on VDD, 2.28% on VSS | sign-off `ir` | met |
+| slew, capacitance, fanout | Liberty limits | all pass | sign-off `electrical` | met |
+| cells | <= 100,000 (the specification's ceiling) | 70,318 synthesized, 74,072 final | `make targets` | met |
+
+The run table is in `runs/index.rst`, and the sign-off figures are in
+`runs/signoff.csv`. Every timing figure rests on the typical-only SRAM views
 and is an estimate.
 
-## Sign-off of post-5
+## Sign-off of release 1.0
 
 | check | result |
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass |
-| size, equiv, rtl, structure, crossings | pass; rtl proves all 80 outputs, the rest of the next states equal over 64 random runs |
+| size, equiv, rtl, structure, crossings | pass |
 | placement, macros, grid, routing, drc, lvs | pass; 0 router violations |
 | power, ir | pass; 101.1 mW at TT in the sustained workload |
 | corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
-| slack | **fail**: hold in shift mode, -2.4 ps at FF and -0.08 ps at TT, s_axi_wdata[1] to u_regs.wdata[1]_reg; setup and hold in func mode pass (+8.8 ps, +5.5 ps) |
-| electrical | pass on every item (worst slew 0.293 ns at FF); fails only because its pending row from post-4 matched nothing, and the row is removed |
+| slack | pass in both modes at SS, TT and FF |
+| electrical | pass |
+
+The release run's last line reads
+`SIGNOFF PASS nlc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Those five do not apply to this block: it freezes nothing, ASAP7 has no
+antenna rules, and it has no rebuilt views, hardened levels or listed faults.
 
 ## What is closed and what is open
 
-Closed by post-5:
-- the clk_core insertion delay (310.8 ps mean, 342.8 ps at the latest flop)
-  and skew (53.7 ps), because no SRAM tap hangs on a root mux's net any more;
-- the data-pin slew, because the ECO splits the one net that no size of its
-  driver could bring under the limit;
-- the ECO route, which now takes off the nets of a cell whose pin has no
-  access point and routes again.
+Closed by post-6: hold in shift mode. The ECO now times shift mode on its
+own extraction in a session of its own and buffers the 34 endpoints under
+10 ps, which took the worst hold in shift mode at FF from -2.4 to +7.1 ps.
 
-Setup at SS in func mode stays met (+8.8 ps). Closed earlier: the rtl
+Closed by earlier runs: the clk_core insertion delay and skew (post-5), the
+data-pin slew and the ECO route (post-5), setup at SS in func mode, the rtl
 comparison, port buffers on scan_en, test_mode and scan_out, the clk_scan
-and test_mode edges, the hand-off set with its manifest and model check, and
-the reset tests of the specification.
+and test_mode edges, the hand-off set with its manifest and model check,
+and the reset tests of the specification.
 
-Open, each listed in `signoff/pending`:
-- hold in shift mode at FF: an AXI input's hold path runs from the
-  clk_scan reference flop on the clk_core tree to a flop on the clk_cfg
-  tree, 47 ps later at FF. The ECO repairs hold in func mode only, and a
-  shift-mode session in the ECO is the fix;
-- the skew schedule, after three attempts (`runs/post-5.rst`): the FFT
-  taps' latency falls further from SS to FF than the flops' does, so sizing
-  trades one corner for the other, and the far accumulator bank's tap is
-  22 ps late at the tree stage from the best tree net.
+Open, listed in `signoff/pending`: the skew schedule, after three attempts
+(tree-stage tuning in post-3, ECO sizing in post-4, gate copies with ECO
+sizing in post-5 and post-6). The SRAM taps' own branches are cells on short
+wires, whose delay falls to 0.63 to 0.65 of its SS value at FF, while the
+flops' latency, with more wire in it, falls to 0.72. Sizing therefore trades
+one corner against the other. The cure is a tree-stage change, in which a tap
+takes its latency from a later net of the tree itself (`runs/post-6.rst`).
+Every SRAM clock is still 42 to 54 ps ahead of the flops at SS, so the miss
+stays inside the block.
 
 ## Verification
 
@@ -97,14 +101,14 @@ Open, each listed in `signoff/pending`:
 |---|---|---|
 | reference model tests | 31 passed | `model/test_model.py` |
 | top-level testbench, 12 runs | all pass | `tb/nlc_tb.sv`, sign-off `bench` |
-| gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-5 |
-| coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-5 |
-| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-5 |
-| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-5 |
-| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-5 |
+| gate-level simulation, synthesized and final netlist | all 12 runs pass from three random starts and all ones | sign-off `gatesim`, post-6 |
+| coverage | 99.2% of lines, 96.9% of branches | sign-off `coverage`, post-6 |
+| mutants | 29 of 30, and 17 of 20 in control logic | sign-off `mutants`, post-6 |
+| four-state reset simulation | no control output unknown after reset | `make fourstate`, post-6 |
+| scan shift through all 16 chains | pass on the final netlist | `make scan-shift`, post-6 |
 | floorplan and scan targets | pass | `make check_floorplan`, CI |
 | early sign-off on the placed database | lock, placement, constrained, exceptions and sdc pass | `make early`, CI |
-| clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-5 |
+| clock, schedule, hold-buffer, Vt and utilization targets | see the targets table | `make targets`, post-6 |
 
 Mutant survivors that no test can reach, because they change nothing at any
 output: the imaginary half of FFT stage 1's second delay-line word, which the
@@ -124,7 +128,7 @@ pytest.
 |---|---|
 | `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
-| `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three and a half hours on 15 cores) |
+| `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three and a quarter hours on 15 cores) |
 | `make handoff` | the hand-off set of the final database in `build/nlc/handoff`, with its abstract and timing model checked (about a minute and a half once the views are built) |
 | `make layout_image` | the picture above, from the final database |
 
@@ -136,8 +140,8 @@ of each mode, the port budgets, the pin order, the scan chains, the skew
 schedule with its intended and routed latencies, a comparison of the SS
 model with the block's own timing, and a manifest with the commit, the run
 and a sha256 for every file. The integration notes describe the set for the
-chip team. post-5's set comes from its final database, with the ECO, and is
-not signed off.
+chip team. Release 1.0's set comes from post-6's final database, with the
+ECO, and is not signed off, because the skew schedule is missed.
 
 ## Layout of the repository
 
