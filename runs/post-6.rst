@@ -42,10 +42,11 @@ on its first pin::
 
 The database keeps an instance name with escaped brackets
 (``u_regs.wdata\[1\]_reg``), so ``findInst`` missed the timer's name. The
-instance now comes from the timer's pin (d7e069e). The same trial showed
-that the measure session deleted its extraction before the shift session
-could read it, which the shift session now does itself. The second trial
-ran through::
+instance now comes from the timer's pin (d7e069e). The same trial left the
+extraction on disk after the shift session, and the cause was that c894e11
+kept the deletion in the measure session, so in the flow the shift session
+would have found no extraction. The shift session now deletes it itself.
+The second trial ran through::
 
   shift hold on extracted wires: SS 12.0 ps, FF 1.0 ps, 34 endpoints under 10 ps
   shift hold: 34 pins, 35 buffers
@@ -54,8 +55,8 @@ ran through::
   eco detailed route violations 0, run time 2969 s
 
 Of the 34 pins, 12 are data inputs of the AXI registers, 17 are scan
-inputs and 5 are data inputs of FFT and sequencer flops. The flow's extraction of the result read
-shift hold at +7.4 ps at FF (``u_fft.u_stage5.line[3][30]_reg/SI``, which
+inputs and 5 are data inputs of FFT and sequencer flops. The flow's
+extraction of the result read shift hold at +7.4 ps at FF (``u_fft.u_stage5.line[3][30]_reg/SI``, which
 was over 10 ps before the ECO and was not buffered) and +30.8 ps at SS. The
 post-5 path went from +1.0 to +25.6 ps at FF.
 
@@ -98,7 +99,7 @@ to 14.9 ps at FF (0.65), a ``BUFx4`` 25 ps and 15.7 ps (0.63). The flops
 scale by 0.72 because part of their latency is wire, whose delay is the same
 at both corners. So a tap whose delay comes from cells alone lands about
 0.07 of its latency, some 20 ps, earlier at FF than the schedule, which is
-how the window stays 17 to 25 ps early at FF however its cells are sized.
+how the window stays 15 to 25 ps early at FF however its cells are sized.
 
 We tried strong buffers ahead of the early taps' drivers in the measure
 session, on post-6's routed database, and stopped before routing. The
