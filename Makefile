@@ -80,7 +80,10 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci: test bench fourstate ci-flow
+# The bench and the flow to placement share no file, so they run side by
+# side on separate cores.
+ci: test fourstate
+	$(MAKE) -j2 --output-sync=recurse bench ci-flow
 
 # Sign-off of the routed block with the project's own checks. The whole run
 # renews the figures in runs/signoff.csv.
