@@ -276,7 +276,9 @@ accumulator bank 1, rclk, wclk  8     266.8 to 268.5   173.6 to 175.2
 ``skew_schedule.csv`` gives every pin in both modes with its written reason.
 The specification allows 15 ps between intended and routed latency. post-6
 misses that by up to 18.3 ps late at SS (both accumulator banks) and
-21.3 ps early at FF (FFT stage 1). Every SRAM clock is still 42 to 54 ps
+21.3 ps early at FF (FFT stage 1). In shift mode the same pins read up to
+17.1 ps late at SS and 25.9 ps early at FF, because clk_scan's flops scale
+by 0.646 from SS to FF against clk_core's 0.717. Every SRAM clock is still 42 to 54 ps
 ahead of the flops at SS and 34 to 64 ps at FF. An early SRAM clock eases
 hold at the macros and costs setup on the paths that they capture, which
 is inside the block and already counted in its slack, so the misses do not
@@ -299,7 +301,7 @@ One item stands open after post-6, and every check of the sign-off passes.
 item                  post-6                           required
 ===================== ================================ ======================
 skew schedule         up to 18.3 ps late at SS and     within 15 ps
-                      21.3 ps early at FF
+                      25.9 ps early at FF (shift mode)
 ===================== ================================ ======================
 
 The miss stays inside the block, as described under Skew schedule. Hold in

@@ -376,15 +376,11 @@ synchronised reset is asserted, so the registers behind it see the reset.
 
 The SRAM clock pins are scheduled early, and the FFT's gate sits deep in its
 own tree of about 4,900 flops, so no tap below it can be early enough. The
-clock tree stage therefore gives each group of macros behind one gate that lie
-within 40 um of each other a gate of their own beside them, a copy with the
-same enable and test enable, and each macro in a group of several a buffer
-beside its clock pins. The FFT's five delay lines get three gates, and the
-accumulator banks keep one gate each. A gate of macros alone serves its first
-group itself. Each gate is hung early on the register tree through a buffer
-beside the tree net's driver, which keeps the taps' wires off the trunk, and
-the tree net is chosen for the smallest error against the schedule at SS and
-FF together.
+clock tree stage therefore gives the macros behind a gate that also clocks
+flops (the FFT and both spectrum banks) a copy of that gate, with the same
+enable and test enable, and hangs the copy early on the register tree. The
+gates of macros alone (capture buffers, window, accumulator banks) are hung
+early as they are.
 
 Resets
 ======

@@ -191,29 +191,16 @@ proc group_arrival {members scene} {
 # family on the extracted wires, which a change of size leaves valid, and
 # the size that gives the smallest of the larger SS and FF errors is kept.
 # While a tap is still off, the cells ahead of it that serve the taps alone
-# are tried in the same way, up to six stages. Each macro's tap is a gate
-# of its own behind its repeaters and tuning buffers.
+# are tried in the same way, up to six stages. The far accumulator bank's
+# tap is a buffer and a gate behind four repeaters.
 # The two corners are weighed together, because a tap that is mostly cells
 # speeds up at FF more than the flops' mean does. Extraction drops the
 # router's patches from the database in memory, so this session writes only
 # the sizes, and the next one applies them to the routed database.
-# Shift mode reads the taps about 4 ps earlier at FF against its own flops,
-# so the FF error aims at +2 ps, as in the tree stage.
 proc tap_cost {members ss_target ff_target} {
   set ss_now [expr {[group_arrival $members ss_func] - $ss_target}]
   set ff_now [expr {[group_arrival $members ff_func] - $ff_target}]
-  return [list [expr {max(abs($ss_now), abs($ff_now - 2.0))}] $ss_now $ff_now]
-}
-
-# A size that takes a corner over the schedule's 15 ps, where it was within,
-# is not taken, whatever it gains at the other.
-proc tap_within {trial before} {
-  foreach index {1 2} {
-    if {abs([lindex $trial $index]) > 15.0 && abs([lindex $trial $index]) > abs([lindex $before $index])} {
-      return 0
-    }
-  }
-  return 1
+  return [list [expr {max(abs($ss_now), abs($ff_now))}] $ss_now $ff_now]
 }
 
 # Sizes of a driver's family in its own flavour
@@ -312,7 +299,7 @@ if {$::env(ECO_STEP) eq "measure"} {
         foreach master [family $first] {
           $driver swapMaster [[ord::get_db] findMaster $master]
           set trial [tap_cost $members {*}[dict get $targets $key]]
-          if {[lindex $trial 0] < [lindex $best 0] - 0.5 && [tap_within $trial $cost]} {
+          if {[lindex $trial 0] < [lindex $best 0] - 0.5} {
             set best [concat $trial $master]
           }
         }

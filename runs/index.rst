@@ -24,6 +24,8 @@ post-4      92efb81 sign-off, no ECO +1.0 ps   0.0 ps      +8.4 ps   0          
 post-5      0b2ec27 sign-off         +8.8 ps   0.0 ps      -2.4 ps   0          0     10,472.6 um2     post-5.rst
 eco-2       d7e069e ECO on post-5                          +7.4 ps              0                      post-6.rst
 post-6      d7e069e sign-off         +8.8 ps   0.0 ps      +7.1 ps   0          0     10,475.1 um2     post-6.rst
+clock-3     9d5cfd7 clock tree only                                                                    clock-3.rst
+post-7      9d5cfd7 sign-off         +9.0 ps   0.0 ps      +7.2 ps   0          0     10,471.9 um2     post-7.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -71,3 +73,10 @@ database, outside a whole run, and its hold figure is the worst in shift
 mode at FF on the flow's own extraction. post-6 is the whole chain from a
 clean clone of d7e069e, and its hold figure is sign-off's worst of both
 modes at FF. Its build, signed off again at 0c34f96, is release 1.0.
+clock-3 ran the tree stage alone on post-6's placed database, in five
+versions, to choose each SRAM tap at SS and FF together. The first four were
+not committed, and the fifth is 9d5cfd7's. post-7 is the whole chain from a clean clone of
+9d5cfd7. Its hold figure is sign-off's worst of both modes at FF, and its
+sign-off passed, but its targets missed the skew schedule at SS (+25.2 ps)
+and the clk_core insertion delay (350.2 ps at the latest flop), so its tree
+stage was taken out again and release 1.0 stands (post-7.rst).

@@ -20,10 +20,17 @@ and the whole sign-off. At 0c34f96 `signoff run --release` gives
 `signoff run --record` of `make signoff` (28 pass).
 
 The design is **not signed off**, because one target of the project's own
-scripts is missed: the skew schedule, up to 18.3 ps late at SS and 21.3 ps
-early at FF against 15 ps, after three attempts. It stands in
-`signoff/pending` with its figure and cause. Every other target and every
-check of the sign-off passes.
+scripts is missed: the skew schedule, up to 18.3 ps late at SS and 25.9 ps
+early at FF (shift mode; 21.3 ps in func mode) against 15 ps, after four
+attempts. It stands in `signoff/pending` with its figure and cause. Every
+other target and every check of the sign-off passes.
+
+The fourth attempt, post-7 (`runs/post-7.rst`), rebuilt the SRAM taps at
+the clock tree stage and brought every pin within 11.3 ps at FF in both
+modes, but left them up to 25.2 ps late at SS and put five flops 0.2 ps over
+the 350 ps insertion target. Because that is worse than post-6 on a target
+that post-6 meets, release 1.0 stands, and the flow on main is release
+1.0's.
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -42,7 +49,7 @@ Every figure comes from post-6, built from d7e069e and signed off at 0c34f96.
 | hold at SS, TT and FF, shift | WNS >= 0 | +7.1 ps at FF, +17.1 ps at TT, +30.4 ps at SS (post-5: -2.4 ps at FF) | sign-off `slack` | met |
 | clk_core insertion delay | <= 350 ps at flops without an offset | 310.8 ps mean, 342.9 ps max at SS; 222.9 ps mean at FF | `make targets` | met |
 | clock skew | <= 80 ps apart from scheduled offsets | clk_core 53.7 ps at SS, 54.1 ps at FF; clk_cfg 14.5 ps; clk_cfg against clk_core 36.4 ps | `make targets` | met |
-| skew schedule | routed latency within 15 ps of intended | up to 18.3 ps late at SS (accumulator banks) and 21.3 ps early at FF (FFT stage 1) | `make targets` | missed |
+| skew schedule | routed latency within 15 ps of intended, both modes | up to 18.3 ps late at SS (accumulator banks) and 25.9 ps early at FF in shift mode, 21.3 ps in func mode (FFT stage 1) | `make targets` | missed |
 | hold buffers | < 10% of standard-cell area | 3.34% (4,799 cells) | `make targets` | met |
 | SLVT share | <= 25% of cells | 1.12% | `make targets` | met |
 | outline | 1.6:1 at 53% starting utilization | 256.608 x 160.380 um, 53.04% | `make targets` | met, frozen |
@@ -85,15 +92,18 @@ comparison, port buffers on scan_en, test_mode and scan_out, the clk_scan
 and test_mode edges, the hand-off set with its manifest and model check,
 and the reset tests of the specification.
 
-Open, listed in `signoff/pending`: the skew schedule, after three attempts
+Open, listed in `signoff/pending`: the skew schedule, after four attempts
 (tree-stage tuning in post-3, ECO sizing in post-4, gate copies with ECO
-sizing in post-5 and post-6). The SRAM taps' own branches are cells on short
-wires, whose delay falls to 0.63 to 0.65 of its SS value at FF, while the
-flops' latency, with more wire in it, falls to 0.72. Sizing therefore trades
-one corner against the other. The cure is a tree-stage change, in which a tap
-takes its latency from a later net of the tree itself (`runs/post-6.rst`).
-Every SRAM clock is still 42 to 54 ps ahead of the flops at SS, so the miss
-stays inside the block.
+sizing in post-5 and post-6, a gate beside each group of macros with taps
+chosen at both corners in post-7). The SRAM taps' own branches are cells on
+short wires, whose delay falls to 0.63 to 0.65 of its SS value at FF, while
+the flops' latency, with more wire in it, falls to 0.72, so sizing trades one
+corner against the other (`runs/post-6.rst`). post-7 chose each tap's tree
+net at both corners and balanced them, but the tree stage's estimate put the
+taps' buffer chains 1 to 40 ps later against the flops than extraction did,
+and the ECO's downsizing that made up for it drifted by up to 12 ps more once
+rerouted (`runs/post-7.rst`, `runs/clock-3.rst`). Every SRAM clock is still
+42 to 54 ps ahead of the flops at SS, so the miss stays inside the block.
 
 ## Verification
 
@@ -126,7 +136,7 @@ pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks (about 30 minutes) |
+| `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks, the bench checks and the flow side by side (about 18 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
 | `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three and a quarter hours on 15 cores) |
 | `make handoff` | the hand-off set of the final database in `build/nlc/handoff`, with its abstract and timing model checked (about a minute and a half once the views are built) |
