@@ -102,7 +102,9 @@ Decision
 
 Trial e became the flow's tree stage at 9d5cfd7, and post-7 ran it in full.
 The trials themselves were not routed. Routed, the taps came out 1 to 40 ps
-earlier against the flops than trial e's estimate, because the estimate
-gives clock wires about a third more capacitance than extraction, and
-post-7 missed the schedule at SS and the insertion target, so the tree
-stage was taken back to release 1.0's (``post-7.rst``).
+earlier against the flops than trial e's estimate, because the tree stage
+makes the taps' nets as plain nets and the estimate gives them the signal
+wire's resistance, 1.7 times the clock wire's, until the global-route stage
+marks them as clock nets. Every figure in the tables above carries that
+error. post-7 missed the schedule at SS and the insertion target, so the
+tree stage was taken back to release 1.0's (``post-7.rst``).

@@ -103,23 +103,40 @@ The flops themselves moved as in post-6, from 334.1 ps at the tree to
 314.1 ps extracted (post-6: 330.5 to 310.2 ps). The taps moved by 1 to
 40 ps, and the longer a tap's chain of buffers from the trunk, the more:
 accumulator bank 0's chain is the longest, and spectrum bank 1's two gates,
-which hang on nets beside them, moved least. So the tree stage's estimate
-of the taps' buffer chains, with clock wires as M5 and up to 90 um between
-buffers, overstates them against extraction, and by more than it overstates
-the tree's own shorter wires. The ratio that post-6 missed is now right:
-the change was nearly the same at SS and FF for every tap.
+which hang on nets beside them, moved least. The change was nearly the
+same at SS and FF for every tap, so the ratio that post-6 missed is now
+right, and the miss is in the tree stage's estimate of the taps.
 
-We then read the chains' wires on the final database. The router laid
-them mostly on M4 and M5 (46% and 40% of their 2.0 mm, 13% on M6), the
-layers that the estimate assumes. In the flow's extraction their nets of
-59 to 87 um carry 17 to 24 ohm/um, close to the estimate's 19.3 for M5, but
-only 0.11 to 0.14 fF/um of total capacitance against the estimate's
-0.172. So the estimate loads every buffer of a chain with about a third too
-much wire, and the error grows with the chain. The tree's own nets run two
-thirds on M2 and M3 and are short, which would explain why the flops'
-latency moved less. A next attempt would time the taps at the tree stage with clock wires
-at the extracted capacitance, or choose the tap nets again on the
-extracted wires. Neither was tried.
+Why the estimate was off
+========================
+
+We timed the same databases with the same estimate (placement, clock wires
+as M5, both corners) in one script. The tree stage's database and the
+global-route stage's give the flops the same mean, 334.2 ps at SS, and not
+one tap cell was resized or moved between them, yet the taps read 5 to
+36 ps earlier on the second (accumulator bank 0 -36.1 ps, spectrum bank 0
+-25 to -28 ps, spectrum bank 1 -5 ps). The difference is the nets' type.
+The tree stage makes the taps' nets as plain nets, and the estimate gives a
+plain net the signal wire's 32.3 ohm/um, against 19.3 ohm/um for a clock
+net on M5. The global-route stage marks every net of the clock network as
+a clock net, so from there on the taps are estimated, and routed, as clock
+wires. On the final database the same estimate reads the taps against the
+flops within -5.0 to +11.0 ps of the extraction. In post-6 the resizer's
+repeaters and tuning buffers had clock nets, but the gate copies' nets and
+the macro drivers' nets behind them were plain nets, among them the FFT
+copy's 80 um wire that the estimate put at 32 ps and extraction at 10 ps.
+Why post-6's other taps moved 8 to 14 ps was not traced.
+
+Two other readings were ruled out. The router laid the chains mostly on M4
+and M5 (46% and 40% of their 2.0 mm), the layers that the estimate assumes,
+with 17 to 24 ohm/um. Their extracted capacitance, 0.11 to 0.14 fF/um
+against the estimate's 0.172, moves the flops as much as the taps: with
+0.125 fF/um the estimate of the final database put the flops at
+310.1 ps (extracted 312.3 ps) and the taps no nearer the extraction.
+
+The cure is to mark each tap net as a clock net when the tree stage makes
+it, so that its trials are timed as the router will build them. It was
+found after post-7 and is not in the flow.
 
 ECO and after
 =============
@@ -224,12 +241,12 @@ release 1.1 was not made, release 1.0 stands, and the tree stage and ECO of
 hand-off set and ``runs/signoff.csv`` are release 1.0's. The skew schedule
 stays in ``signoff/pending`` with post-6's figures and post-7's cause.
 
-What the next attempt needs, from these figures: the tree stage's clock
-wires at the extracted capacitance for the taps, no tap on the root mux's
-net (it cost the tree about 7 ps), and an ECO that moves taps between tree
-nets on the extracted wires rather than weakening their drivers, since weak
-drivers drifted by up to 12 ps when the ECO rerouted them.
+What the next attempt needs, from these figures: the taps' nets marked as
+clock nets at the tree stage, so that the tree stage's errors are the routed
+ones and the ECO need not weaken drivers (weak drivers drifted by up to
+12 ps when the ECO rerouted them), and no tap on the root mux's net, which
+cost the tree about 7 ps.
 
-Not run on post-7: a tree stage with calibrated clock wires, an ECO that
-rehangs taps, and ``signoff run --release`` on post-7's build, since no
-release was made from it.
+Not run on post-7: a tree stage with the taps' nets marked as clock nets,
+and ``signoff run --release`` on post-7's build, since no release was made
+from it.

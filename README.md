@@ -99,10 +99,12 @@ chosen at both corners in post-7). The SRAM taps' own branches are cells on
 short wires, whose delay falls to 0.63 to 0.65 of its SS value at FF, while
 the flops' latency, with more wire in it, falls to 0.72, so sizing trades one
 corner against the other (`runs/post-6.rst`). post-7 chose each tap's tree
-net at both corners and balanced them, but the tree stage's estimate put the
-taps' buffer chains 1 to 40 ps later against the flops than extraction did,
-and the ECO's downsizing that made up for it drifted by up to 12 ps more once
-rerouted (`runs/post-7.rst`, `runs/clock-3.rst`). Every SRAM clock is still
+net at both corners and balanced them, but the tree stage times the taps'
+own nets as plain signal wires, with 1.7 times a clock wire's resistance,
+so the taps came out 1 to 40 ps earlier once routed, and the ECO's
+downsizing that made up for it drifted by up to 12 ps more when rerouted
+(`runs/post-7.rst`, `runs/clock-3.rst`). Marking those nets as clock nets
+at the tree stage is the next step, and is not yet in the flow. Every SRAM clock is still
 42 to 54 ps ahead of the flops at SS, so the miss stays inside the block.
 
 ## Verification
