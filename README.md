@@ -30,7 +30,7 @@ the clock tree stage and brought every pin within 11.3 ps at FF in both
 modes, but left them up to 25.2 ps late at SS and put five flops 0.2 ps over
 the 350 ps insertion target. Because that is worse than post-6 on a target
 that post-6 meets, release 1.0 stands, and the flow on main is release
-1.0's.
+1.0's again (the attempt's tree stage and ECO are at 9d5cfd7).
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -104,8 +104,9 @@ own nets as plain signal wires, with 1.7 times a clock wire's resistance,
 so the taps came out 1 to 40 ps earlier once routed, and the ECO's
 downsizing that made up for it drifted by up to 12 ps more when rerouted
 (`runs/post-7.rst`, `runs/clock-3.rst`). Marking those nets as clock nets
-at the tree stage is the next step, and is not yet in the flow. Every SRAM clock is still
-42 to 54 ps ahead of the flops at SS, so the miss stays inside the block.
+at the tree stage is the next step, and is not yet in the flow. Every SRAM
+clock is still 42 to 54 ps ahead of the flops at SS, so the miss stays
+inside the block.
 
 ## Verification
 
