@@ -139,7 +139,7 @@ pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks, the bench checks and the flow side by side (about 18 minutes) |
+| `make ci` | the test command: model tests, the sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, and the flow through placement with its timing, floorplan and early sign-off checks, the bench checks and the flow side by side (about 20 minutes) |
 | `make synth`, `make place`, `make timing` | the flow up to a stage |
 | `make signoff` | the whole flow to GDS and the views, the project's own scripts and a full `signoff run --record` (about three and a quarter hours on 15 cores) |
 | `make handoff` | the hand-off set of the final database in `build/nlc/handoff`, with its abstract and timing model checked (about a minute and a half once the views are built) |
