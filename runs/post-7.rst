@@ -10,8 +10,9 @@ of clock-3's trial e (``clock-3.rst``).
 Change since post-6
 ===================
 
-post-6 tuned each SRAM tap at SS alone on the tree stage's estimate, and the
-taps came out 5 to 32 ps early at both corners once routed. The ECO then
+post-6 tuned each SRAM tap at SS alone on the tree stage's estimate, and
+once routed every tap but accumulator bank 0's came out 1 to 32 ps early at
+SS, and about as early at FF. The ECO then
 sized their drivers down to ``BUFx2``, which added delay at SS and half as
 much at FF, and the schedule missed by 18.3 ps late at SS and 21.3 ps early
 at FF (25.9 ps in shift mode, where the FF target is 4 ps earlier against
@@ -47,7 +48,7 @@ ECO               tap sizes, 47 shift-hold pins with 51 buffers, route   37 min
                   to 0 violations
 fill, GDS, views  one corner a session for the timing models             10 min
 scripts, hand-off four-state, scan shift, targets, hand-off set          8 min
-sign-off          ``signoff run --record``                               see below
+sign-off          ``signoff run --record``, see below                    19 min
 ================= ===================================================== ========
 
 Tree stage
@@ -156,13 +157,15 @@ fell 1.8 ps of that)::
 
 The largest drift is on the weakest drivers (spectrum bank 0's second gate,
 ``ICGx2``, from +13.0 to +25.2 ps), whose delay follows the rerouted wire
-most. The insertion target failed for the first time since post-5::
+most. The insertion target, met since post-5, failed::
 
   FAIL insertion:func:SS: clk_core mean 312.3 ps, max 350.2 ps, 5 of 8863 flops over (350 ps)
   PASS skew:func:SS:clk_core: 61.9 ps over 8863 flops, 288.3 to 350.2 ps (80 ps)
 
-The taps' first buffers on the trunk, and the one on the root mux's output,
-raised the latest flops by 7.3 ps against post-6 and the mean by 1.5 ps.
+The latest flops are 7.3 ps later than in post-6 and the mean 1.5 ps. The
+taps' first buffers on the trunk, and the one on the root mux's output,
+would account for it: at the tree stage they raised the mean by 14.1 ps,
+against post-6's 10.5 ps.
 
 Routed schedule against post-6, worst of each group (ps):
 
