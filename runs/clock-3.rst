@@ -8,7 +8,7 @@ then sized on the extracted wires, where weak drivers trade one corner for
 the other (``post-6.rst``). These trials ran the tree stage of
 ``flow/cts.tcl`` alone on post-6's placed database (4 threads, placement
 parasitics with clock wires as M5) in a build folder of their own, and were
-judged at the tree stage, where the script now prints each tap's error at SS
+judged at the tree stage, where the trial script printed each tap's error at SS
 and FF against the schedule. The FF target is the offset scaled by the
 flops' FF to SS ratio, as ``make targets`` takes it (0.709 at this stage).
 
@@ -50,12 +50,13 @@ e: as d, the root net open to one tap, errors     12    see post-7        see po
 
 Trial a took 40 s a trial net, because every raw edit needed a parasitic
 estimate (5 s at 74,000 cells) and a full timing update (10 s), and the
-resizer's own edits needed more. The taps are now built in the database
-directly and estimated once a trial. Trial b showed that a gate for every
-accumulator macro needs four long chains from the trunk, and those came out
-36 to 61 ps late. Macros of one gate within 40 um now share a gate, with a
-buffer of their own at each macro: the FFT's five delay lines get three
-gates, each spectrum bank two, and each accumulator bank one.
+resizer's own edits needed more. From trial b on, the taps were built in the
+database directly and estimated once a trial. Trial b showed that a gate for
+every accumulator macro needs four long chains from the trunk, and those
+came out 36 to 61 ps late. From trial c on, macros of one gate within 40 um
+shared a gate, with a buffer of their own at each macro: the FFT's five
+delay lines got three gates, each spectrum bank two, and each accumulator
+bank one.
 
 Trial c hung the gates straight on the trunk nets. Against the mean before
 the taps, every tap but two was within 9 ps at both corners (accumulator
