@@ -312,9 +312,9 @@ if {$::env(ECO_STEP) eq "measure"} {
         if {![dict exists $tree_sizes [$driver getName]]} {
           dict set tree_sizes [$driver getName] $first
         }
-        set sizes [family $first]
+        set family_sizes [family $first]
         set best [concat $cost $first]
-        foreach master [lrange $sizes 0 [lsearch -exact $sizes [dict get $tree_sizes [$driver getName]]]] {
+        foreach master [lrange $family_sizes 0 [lsearch -exact $family_sizes [dict get $tree_sizes [$driver getName]]]] {
           $driver swapMaster [[ord::get_db] findMaster $master]
           set trial [tap_cost $members {*}[dict get $targets $key]]
           if {[lindex $trial 0] < [lindex $best 0] - 0.5 && [tap_within $trial $cost]} {
