@@ -92,7 +92,6 @@ signoff: post
 	@status=0; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) clock-nets-bad || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \

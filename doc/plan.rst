@@ -376,15 +376,11 @@ synchronised reset is asserted, so the registers behind it see the reset.
 
 The SRAM clock pins are scheduled early, and the FFT's gate sits deep in its
 own tree of about 4,900 flops, so no tap below it can be early enough. The
-clock tree stage therefore takes the macro clock pins off their gates and
-gives each group of macros of one gate within 40 um a gate of its own beside
-them, with the same enable and test enable (12 gates for the 22 macros),
-and each macro of a group a buffer of its own. Each such tap hangs early on
-the clk_core register tree, behind a buffer beside the tree net's driver,
-but never on the root mux's own net. Every net that the stage makes in the
-clock network is a clock net from the start, and the stage stops if one is
-not, because the placement estimate gives a plain net the signal wire's
-resistance and the taps would be tuned to the wrong wire.
+clock tree stage therefore gives the macros behind a gate that also clocks
+flops (the FFT and both spectrum banks) a copy of that gate, with the same
+enable and test enable, and hangs the copy early on the register tree. The
+gates of macros alone (capture buffers, window, accumulator banks) are hung
+early as they are.
 
 Resets
 ======

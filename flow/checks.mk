@@ -37,13 +37,3 @@ scan-shift-bad: $(SCAN_ODB)
 	grep " flops, " $(VERIF_BUILD)/scan_bad/run.log | grep -v " 0 wrong, 0 flop states wrong$$" \
 	  | cut -d: -f1 | diff - tests/cases/scan_bad/expected_failures.txt
 	grep -E "^chain  [35]: .* flops,|^SCAN" $(VERIF_BUILD)/scan_bad/run.log
-
-# The tree stage stops when a net of the clock network is a plain net. The
-# check must pass on the tree stage's database and fail once one SRAM tap
-# net there is made plain again.
-.PHONY: clock-nets-bad
-clock-nets-bad: $(CTS_ODB)
-	@mkdir -p $(LOG_DIR)
-	SS_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SDC_func=$(SDC_func) CTS_ODB=$(CTS_ODB) \
-	  $(OPENROAD) tests/clock_nets/plain_tap.tcl > $(LOG_DIR)/clock_nets_bad.log 2>&1; \
-	  status=$$?; grep "^check with\|^CLOCK-NETS" $(LOG_DIR)/clock_nets_bad.log; exit $$status

@@ -1,7 +1,6 @@
 # Clock trees, SRAM clock schedule and timing repair of nlc
 
 set platform $::env(PLATFORM_DIR)
-source [file join [file dirname [info script]] clock_nets.tcl]
 set step $::env(CTS_STEP)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -27,21 +26,6 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# A net of the clock network is made as a clock net. The placement
-# estimate gives a plain net the signal wire's resistance (32.3 ohm/um on
-# ASAP7's M2 to M3) and a clock net the clock wire's (M5, 19.3 ohm/um), and
-# the global-route stage marks every clock net as one. Made plain, the taps
-# were tuned to latencies that the router beat by 1 to 40 ps (post-7).
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -65,10 +49,6 @@ proc add_repeaters {driver loads cell name} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net]
     lappend repeaters [get_full_name $buffer]
-    # The clk_scan trunk is a clock net in shift mode.
-    if {$name eq "clk_scan_repeat"} {
-      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-    }
     set pins [list "[get_full_name $buffer]/A"]
   }
   return $repeaters
@@ -97,7 +77,6 @@ if {$step eq "tree"} {
   # is a plain signal in this mode. Repair would pull the muxes east again, so
   # they stay FIRM once legal.
   set roots {}
-  set root_muxes {}
   foreach port {clk_core clk_cfg} {
     set pin_box [[$block findBTerm $port] getBBox]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -121,7 +100,6 @@ if {$step eq "tree"} {
     foreach mux [lrange $path end end] {
       $mux setLocation $x $y
       lappend roots $mux
-      dict set root_muxes $port $mux
       foreach input [$mux getITerms] {
         set net [$input getNet]
         if {$net eq "NULL" || [$input isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
@@ -185,8 +163,9 @@ if {$step eq "tree"} {
   # Macro clock pins
   # The tree builder balances the SRAMs' macro trees against the flops and
   # slows both with their 25 fF pins. We take the macro clock pins off their
-  # nets, build the register trees, and hang each macro back on the
-  # register tree through a gate of its own at the scheduled offset.
+  # nets, build the register trees, and hang each macro back on its own
+  # gated tree at the scheduled offset. A gate that drives only macros is
+  # moved as a whole.
   set schedule {}
   set channel [open $::env(SKEW_SCHEDULE)]
   gets $channel
@@ -220,17 +199,7 @@ if {$step eq "tree"} {
     }
   }
 
-  # Gate copies
-  # Macros of one gate that lie within 40 um of each other share a gate
-  # beside them, and each of them gets a buffer of its own beside its clock
-  # pins. So no tap has a long wire after its gate. On post-6 the FFT gate
-  # copy drove five macros across up to 80 um of wire, which the placement
-  # estimate put at 32 ps and extraction at 10 ps, and the taps came out
-  # 30 ps early. A copy shares the gate's enable and test enable. A gate that
-  # clocks flops as well stays on the register tree with them, and a gate of
-  # macros alone serves its first group itself.
-  set taps {}
-  set macro_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUF)]
+  set gated {}
   dict for {net_name members} $groups {
     set net [$block findNet $net_name]
     set gate ""
@@ -240,82 +209,39 @@ if {$step eq "tree"} {
       }
     }
     set others [expr {[llength [$net getITerms]] - [llength $members] - ($gate ne "" ? 1 : 0)}]
-    set by_macro {}
     foreach member $members {
       [lindex $member 0] disconnect
-      dict lappend by_macro [[[lindex $member 0] getInst] getName] $member
+    }
+    set source ""
+    if {$gate ne "" && $others == 0} {
+      set source [[$gate findITerm CLK] getNet]
+      [$gate findITerm CLK] disconnect
     }
 
-    set clusters {}
-    foreach macro [lsort [dict keys $by_macro]] {
-      set box [[lindex [dict get $by_macro $macro] 0 0] getBBox]
-      set placed 0
-      for {set index 0} {$index < [llength $clusters]} {incr index} {
-        lassign [lindex $clusters $index] x y
-        if {[um [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]] <= 40.0} {
-          lset clusters $index 2 [concat [lindex $clusters $index 2] [list $macro]]
-          set placed 1
-          break
-        }
+    # A gate that clocks flops as well is copied for its macros. The FFT
+    # gate's output came at 283 ps on post-4 against a 260 ps target, so no
+    # tap below it could be early. The copy shares the enable and test
+    # enable, and its flops stay on the register tree.
+    if {$gate ne "" && $others > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
+      foreach term {ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
       }
-      if {!$placed} {
-        lappend clusters [list [$box xMin] [$box yMin] [list $macro]]
-      }
+      set copy_net [odb::dbNet_create $block "${net_name}_sram"]
+      [$copy findITerm GCLK] connect $copy_net
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      set source [[$gate findITerm CLK] getNet]
+      set gate $copy
+      set net_name [$copy_net getName]
     }
-
-    set index 0
-    foreach cluster $clusters {
-      set cluster_macros [lindex $cluster 2]
-      set boxes [lmap macro $cluster_macros {[lindex [dict get $by_macro $macro] 0 0] getBBox}]
-      set x [expr {round([mean [lmap box $boxes {$box xMin}]])}]
-      set y [expr {round([mean [lmap box $boxes {$box yMin}]])}]
-      # A macro clocked straight from the tree gets a buffer in place of a gate.
-      if {$gate eq ""} {
-        set hang [odb::dbInst_create $block $macro_master "clkmacro_[regsub -all {[^A-Za-z0-9]+} $net_name _]_$index"]
-        set feed [clock_net "clkmacro_[regsub -all {[^A-Za-z0-9]+} $net_name _]_${index}_clk"]
-        [$hang findITerm Y] connect $feed
-      } elseif {$others == 0 && $index == 0} {
-        [$gate findITerm CLK] disconnect
-        set feed $net
-        set hang $gate
-      } else {
-        set hang [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram$index"]
-        foreach term {ENA SE} {
-          [$hang findITerm $term] connect [[$gate findITerm $term] getNet]
-        }
-        set feed [clock_net "[$gate getName]_sram${index}_clk"]
-        [$hang findITerm GCLK] connect $feed
-      }
-      $hang setLocation $x $y
-      $hang setPlacementStatus PLACED
-
-      set cluster_members {}
-      foreach macro $cluster_macros {
-        set macro_members [dict get $by_macro $macro]
-        set macro_feed $feed
-        if {[llength $cluster_macros] > 1} {
-          set box [[lindex $macro_members 0 0] getBBox]
-          set driver [odb::dbInst_create $block $macro_master "clkmacro_[regsub -all {[^A-Za-z0-9]+} $macro _]"]
-          set macro_feed [clock_net "clkmacro_[regsub -all {[^A-Za-z0-9]+} $macro _]_clk"]
-          [$driver findITerm A] connect $feed
-          [$driver findITerm Y] connect $macro_feed
-          $driver setLocation [$box xMin] [$box yMin]
-          $driver setPlacementStatus PLACED
-        }
-        foreach member $macro_members {
-          [lindex $member 0] connect $macro_feed
-        }
-        set cluster_members [concat $cluster_members $macro_members]
-      }
-      lappend taps [dict create gate $hang members $cluster_members offset [lindex $cluster_members 0 1]]
-      incr index
-    }
+    lappend gated [dict create net $net_name gate $gate source $source members $members]
   }
-  puts "macro clock pins: [llength [concat {*}[dict values $groups]]] on [dict size $groups] nets, [llength $taps] taps"
+  puts "macro clock pins: [llength [concat {*}[dict values $groups]]] on [dict size $groups] nets"
 
   # Clock gates
   # Every gate sits in the path of its whole tree, and ICGx1 is slow with the
-  # wire to the first tree buffer, so all of them become ICGx4 (SLVT).
+  # wire to the first tree buffer, so all of them become ICGx4 (LVT).
   foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
       $inst swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
@@ -349,9 +275,9 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   tee -file $report_dir/cts_tree.txt -quiet {report_cts}
 
-  # Clock arrival
+  # Clock arrival at SS
   # The mean of early and late arrival of the rising edge, as sign-off takes it.
-  proc arrival {pin_name {scene ss_func}} {
+  proc arrival {pin_name} {
     # Paths exist only once the timer has searched since the last edit.
     worst_slack -max
     set times {}
@@ -360,7 +286,7 @@ if {$step eq "tree"} {
       set paths [$vertex path_iterator rise $side]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[string match "* $scene *(clock prop)*" [$path tag]]} {
+        if {[string match "* ss_func *(clock prop)*" [$path tag]]} {
           lappend times [$path arrival]
         }
       }
@@ -372,12 +298,12 @@ if {$step eq "tree"} {
     return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
   }
 
-  proc register_arrivals {clock {scene ss_func}} {
+  proc register_arrivals {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
       set name [get_full_name $pin]
-      set time [arrival $name $scene]
+      set time [arrival $name]
       if {$time ne ""} {
         dict set arrivals $name $time
       }
@@ -385,8 +311,12 @@ if {$step eq "tree"} {
     return $arrivals
   }
 
-  # Nets of one tree, from its root through its buffers, leaving out the
-  # taps' own buffers
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+
+  # Nets of one tree, from its root through buffers and inverters, leaving
+  # out the macro drivers and tuning buffers
   proc tree_nets {root} {
     set nets [list $root]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -394,7 +324,7 @@ if {$step eq "tree"} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {![string match BUF* [$master getName]] || [regexp {^clk(macro|skew|repeat)} [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [$master getName]] || [regexp {^clk(macro|skew)} [$inst getName]]} continue
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -426,244 +356,174 @@ if {$step eq "tree"} {
 
   set core_arrivals [register_arrivals clk_core]
   set core_mean [mean [dict values $core_arrivals]]
-  set core_mean_ff [mean [dict values [register_arrivals clk_core ff_func]]]
-  puts [format "clk_core after the tree: %d flops, mean %.1f ps at SS and %.1f ps at FF, spread %.1f ps at SS" \
-    [dict size $core_arrivals] $core_mean $core_mean_ff \
+  puts [format "clk_core after the tree: %d flops, mean %.1f ps, spread %.1f ps" \
+    [dict size $core_arrivals] $core_mean \
     [expr {[tcl::mathfunc::max {*}[dict values $core_arrivals]] - [tcl::mathfunc::min {*}[dict values $core_arrivals]]}]]
 
-  # Taps
-  # A tap starts with a buffer beside the tree net's driver, so that the
-  # tree net carries one 2.3 fF input and no wire. On post-6 the taps' wires
-  # on the trunk slowed every flop by 10 ps after the targets were set, and
-  # by 19 ps in a trial of this stage without the buffer. Further buffers
-  # follow every 90 um or less, which keeps the edge under 40 ps at SS. The
-  # cells and nets are made in the database directly and the parasitics
-  # estimated once for each trial, because an estimate and the timing
-  # update after it take 15 s at this size.
-  set tap_serial 0
-  proc new_name {prefix} {
-    global block tap_serial
-    while {[$block findInst $prefix[incr tap_serial]] ne "NULL"} {}
-    return $prefix$tap_serial
-  }
-
-  proc add_buffer {prefix master_name location input output_net} {
-    global block
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [new_name $prefix]]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output_net
-    return $buffer
-  }
-
-  proc repeater_count {length} {
-    return [expr {max(1, int(ceil($length / 90.0)))}]
-  }
-
-  proc connect_tap {pin net} {
-    global block
-    lassign [center [[driver_pin $net] getInst]] driver_x driver_y
-    lassign [center [$pin getInst]] load_x load_y
-    set count [repeater_count [um [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]]]
-    set feed $net
-    set repeaters {}
-    for {set index 0} {$index < $count} {incr index} {
-      set fraction [expr {$index / double($count)}]
-      set location [list [expr {round($driver_x + ($load_x - $driver_x) * $fraction)}] \
-        [expr {round($driver_y + ($load_y - $driver_y) * $fraction)}]]
-      set output_net [clock_net [new_name clktap_net]]
-      lappend repeaters [add_buffer clkrepeat $::env(CTS_MACRO_BUF) $location $feed $output_net]
-      set feed $output_net
+  # Macro clock drivers
+  # A macro clock pin loads its net with 25 fF, so each macro gets a buffer
+  # of its own beside its pins. A gate of macros alone is hung early as a
+  # whole, and macros without one are hung by their buffers.
+  set hangs {}
+  foreach group $gated {
+    set feed [$block findNet [dict get $group net]]
+    set gate [dict get $group gate]
+    set by_macro {}
+    foreach member [dict get $group members] {
+      set iterm [lindex $member 0]
+      $iterm connect $feed
+      dict lappend by_macro [[$iterm getInst] getName] $iterm
     }
-    $pin connect $feed
+    # The resizer edits only a netlist whose parasitics match it.
+    estimate_parasitics -placement
+    set offset [lindex [dict get $group members] 0 1]
+    set target [expr {$core_mean + $offset}]
+
+    # A gate of macros alone moves to their centre, and drives a single macro
+    # directly.
+    set dedicated [expr {[dict get $group source] ne ""}]
+    if {$dedicated} {
+      set xs [lmap member [dict get $group members] {[[lindex $member 0] getBBox] xMin}]
+      set ys [lmap member [dict get $group members] {[[lindex $member 0] getBBox] yMin}]
+      $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+      estimate_parasitics -placement
+    }
+    set drivers {}
+    if {$dedicated && [dict size $by_macro] == 1} {
+      set by_macro {}
+    }
+    # Inserted buffers and their nets get different names, since a Verilog
+    # netlist can't give one name to an instance and a net.
+    dict for {macro iterms} $by_macro {
+      set box [[lindex $iterms 0] getBBox]
+      set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clkmacro -net_name clkmacro_net]
+      lappend drivers [list [[$block findInst [get_full_name $buffer]] findITerm A] $iterms]
+    }
+    estimate_parasitics -placement
+    if {$dedicated} {
+      lappend hangs [dict create pin [$gate findITerm CLK] root [dict get $group source] \
+        macros [lmap member [dict get $group members] {lindex $member 0}] target $target offset $offset]
+    } else {
+      foreach driver $drivers {
+        lassign $driver input iterms
+        $input disconnect
+        lappend hangs [dict create pin $input root $feed macros $iterms target $target offset $offset]
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  proc macro_arrival {macros} {
+    return [mean [lmap macro $macros {arrival [iterm_name $macro]}]]
+  }
+
+  # Taps
+  # An early tap can lie across the core, and its wire alone gave one gate a
+  # 290 ps edge, so a connection longer than 60 um gets a buffer every 60 um.
+  # Each trial is timed with its buffers in place.
+  # The resizer keeps parasitics incrementally, so they are estimated again
+  # after each raw edit of a connection and before the next resizer command.
+  proc connect_tap {pin net} {
+    $pin connect $net
+    estimate_parasitics -placement
+    set repeaters [add_repeaters [[driver_pin $net] getInst] [list $pin] $::env(CTS_MACRO_BUF) clkrepeat]
     estimate_parasitics -placement
     return $repeaters
   }
 
-  # The next trial's estimate covers the removal.
   proc disconnect_tap {pin repeaters} {
-    $pin disconnect
-    foreach buffer $repeaters {
-      set net [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
-  }
-
-  proc macro_arrival {macros {scene ss_func}} {
-    return [mean [lmap macro $macros {arrival [iterm_name $macro] $scene}]]
-  }
-
-  # Errors at both corners
-  # The FF target scales the offset by the flops' FF to SS ratio, as the
-  # targets script does. A tap is mostly cells, which speed up at FF more
-  # than the flops' mix of cells and wire, so the two corners are weighed
-  # together. The errors aim at 0 ps at both corners: the taps' nets are
-  # clock nets from the start, so this estimate times them as the router
-  # will build them, and the late aims that post-7 took to make up for the
-  # plain nets' resistance are gone.
-  # Shift mode reads the same taps about 4 ps earlier at FF against its own
-  # flops, because clk_scan's FF to SS ratio is lower (0.646 against 0.714
-  # for clk_core in post-6 and 0.649 against 0.714 in post-7, times the
-  # 60 ps offset), so the FF error is also judged 4 ps earlier.
-  set ::aim_ss 0.0
-  set ::aim_ff 0.0
-  set ::shift_ff_lead 4.0
-  proc tap_cost {ss ff} {
-    return [expr {max(abs($ss - $::aim_ss), abs($ff - $::aim_ff), abs($ff - $::shift_ff_lead - $::aim_ff))}]
-  }
-
-  proc tap_errors {macros target_ss target_ff} {
-    set ss [expr {[macro_arrival $macros ss_func] - $target_ss}]
-    set ff [expr {[macro_arrival $macros ff_func] - $target_ff}]
-    return [list [tap_cost $ss $ff] $ss $ff]
-  }
-
-  # Buffers ahead of the gate, while the tap is off by more than 4 ps, is
-  # not late at SS, and the error falls
-  proc tune_tap {pin macros target target_ff errors} {
-    global block
-    set count 0
-    while {$count < 4 && [lindex $errors 0] > 4.0 && [lindex $errors 1] < $::aim_ss + 4.0} {
-      set before [$pin getNet]
-      set between [clock_net [new_name clkskew_net]]
-      $pin disconnect
-      $pin connect $between
-      set buffer [add_buffer clkskew $::env(CTS_TUNE_BUF) [[$pin getInst] getLocation] $before $between]
+    # remove_buffers with no names would take out every buffer.
+    if {[llength $repeaters]} {
+      remove_buffers {*}$repeaters
       estimate_parasitics -placement
-      set after [tap_errors $macros $target $target_ff]
-      if {[lindex $after 0] > [lindex $errors 0] - 0.5} {
+    }
+    $pin disconnect
+    estimate_parasitics -placement
+  }
+
+  # Hang the macros
+  # Each hang point tries the tree nets from the nearest one toward the root
+  # and keeps the first whose macro pins arrive ahead of the target. LVT
+  # buffers beside the pin then take up the rest. Only the macro pins can
+  # measure the result, since a gate and a driver add their own delay.
+  set tune_cell $::env(CTS_TUNE_BUF)
+  set results {}
+  foreach hang $hangs {
+    set pin [dict get $hang pin]
+    set target [dict get $hang target]
+    set macros [dict get $hang macros]
+    # A root mux drives the whole trunk, so its net takes no tap. On post-4
+    # two taps there slowed the mux from 28 to 54 ps and every flop by about
+    # 40 ps.
+    set candidates {}
+    foreach net [tree_nets [dict get $hang root]] {
+      set driver [driver_pin $net]
+      if {$driver eq "" || [$driver getInst] in $roots} continue
+      lappend candidates [list $net [distance $driver $pin]]
+    }
+
+    # Tree nets from the nearest one up to the trunk, each tried in turn. The
+    # accumulator banks lie at the far east, ten stages from the root mux,
+    # so the walk may go up to the net below the mux.
+    set net [lindex [lsort -real -index 1 $candidates] 0 0]
+    set tried {}
+    while {$net ne "NULL" && [llength $tried] < 12} {
+      set repeaters [connect_tap $pin $net]
+      lappend tried [list $net [macro_arrival $macros]]
+      disconnect_tap $pin $repeaters
+      if {[lindex $tried end 1] <= $target + 5.0} break
+      set driver [[driver_pin $net] getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set up [driver_pin $net]
+      if {$up eq "" || [$up getInst] in $roots} break
+    }
+    set ahead [lsort -real -decreasing -index 1 [lmap trial $tried {
+      if {[lindex $trial 1] > $target + 5.0} continue
+      set trial
+    }]]
+    set choice [expr {[llength $ahead] ? [lindex $ahead 0] : [lindex [lsort -real -index 1 $tried] 0]}]
+    connect_tap $pin [lindex $choice 0]
+
+    # Buffers beside the pin
+    set count 0
+    while {$count < 12} {
+      set now [macro_arrival $macros]
+      if {$target - $now < 8.0} break
+      lassign [center [$pin getInst]] x y
+      set before [$pin getNet]
+      set buffer [insert_buffer -buffer_cell $tune_cell -load_pins [iterm_name $pin] \
+        -location [list [um $x] [um $y]] -buffer_name clkskew -net_name clkskew_net]
+      estimate_parasitics -placement
+      set after [macro_arrival $macros]
+      if {$after - $target > $target - $now} {
+        # The buffer overshoots by more than it gains, so it comes out again.
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        set buffer_net [[$pin getNet] getName]
         $pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $between
+        odb::dbInst_destroy $buffer_inst
+        odb::dbNet_destroy [$block findNet $buffer_net]
         $pin connect $before
         estimate_parasitics -placement
         break
       }
-      set errors $after
       incr count
     }
-    return [list $errors $count]
-  }
 
-  # Tree nets to hang on
-  # Every net of the clk_core register tree from the root mux down, with the
-  # arrival at its driver at both corners. The root mux drives the whole
-  # trunk, and on post-4 two taps with their wires on its net slowed it from
-  # 28 to 54 ps and every flop by about 40 ps. In post-7 one tap behind its
-  # first buffer on that net still raised the flops' mean by 7 ps more than
-  # without it, so the root net takes no tap.
-  set core_root [[lindex [lmap iterm [[dict get $root_muxes clk_core] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set iterm
-  }] 0] getNet]
-  set candidates {}
-  foreach net [lrange [tree_nets $core_root] 1 end] {
-    set driver [driver_pin $net]
-    if {$driver eq ""} continue
-    set time_ss [arrival [iterm_name $driver]]
-    set time_ff [arrival [iterm_name $driver] ff_func]
-    if {$time_ss eq "" || $time_ff eq ""} continue
-    lappend candidates [list $net $driver $time_ss $time_ff]
-  }
-  puts "tap candidates: [llength $candidates] tree nets"
-
-  # Delay of a tap's buffers at SS and FF, for a prediction. Each is about
-  # 20 ps and 13 ps, and its wire about 0.25 ps a micron at both corners.
-  proc chain_delay {length} {
-    set count [repeater_count $length]
-    set segment [expr {$length / $count}]
-    return [list [expr {$count * (20.0 + 0.25 * $segment)}] [expr {$count * (13.0 + 0.25 * $segment)}]]
-  }
-
-  # Error at the worse corner once buffers ahead of the gate, about 22 ps at
-  # SS and 13 ps at FF each, have taken up an early tap
-  proc tuned_cost {ss ff} {
-    set best [tap_cost $ss $ff]
-    for {set count 1} {$count <= 4 && $ss + 22.0 * ($count - 1) < $::aim_ss + 4.0} {incr count} {
-      set best [expr {min($best, [tap_cost [expr {$ss + 22.0 * $count}] [expr {$ff + 13.0 * $count}]])}]
-    }
-    return $best
-  }
-
-  # Hang the macros
-  # Each tap's latency is predicted for every tree net from the net's own
-  # arrival, its buffers and the delay of the gate and its wires, which the
-  # previous trial measured. The best nets are tried in turn, up to four,
-  # until one is within 6 ps once tuned, and the best of them is kept.
-  # Buffers ahead of the gate then take up the rest while the error falls.
-  set branch [list 50.0 27.0]
-  set results {}
-  set hung {}
-  foreach tap $taps {
-    set hang [dict get $tap gate]
-    set pin [$hang findITerm [expr {[string match ICG* [[$hang getMaster] getName]] ? "CLK" : "A"}]]
-    set macros [lmap member [dict get $tap members] {lindex $member 0}]
-    set offset [dict get $tap offset]
-    set target [expr {$core_mean + $offset}]
-    set target_ff [expr {$core_mean_ff + $offset * $core_mean_ff / $core_mean}]
-
-    set trials {}
-    while {[llength $trials] < 4} {
-      set ranked [lsort -real -index 0 [lmap candidate $candidates {
-        lassign $candidate net driver time_ss time_ff
-        if {[lsearch -exact -index 0 $trials $net] >= 0} continue
-        lassign [chain_delay [distance $driver $pin]] chain_ss chain_ff
-        set ss [expr {$time_ss + [lindex $branch 0] + $chain_ss - $target}]
-        set ff [expr {$time_ff + [lindex $branch 1] + $chain_ff - $target_ff}]
-        list [tuned_cost $ss $ff] $net $time_ss $time_ff $chain_ss $chain_ff
-      }]]
-      lassign [lindex $ranked 0] predicted net time_ss time_ff chain_ss chain_ff
-      set repeaters [connect_tap $pin $net]
-      set errors [tap_errors $macros $target $target_ff]
-      set cost [tuned_cost [lindex $errors 1] [lindex $errors 2]]
-      lappend trials [list $net $cost {*}$errors]
-      set branch [list [expr {[lindex $errors 1] + $target - $time_ss - $chain_ss}] \
-        [expr {[lindex $errors 2] + $target_ff - $time_ff - $chain_ff}]]
-      puts [format "  tap %s on %s: predicted %.1f, SS %+.1f ps, FF %+.1f ps, %.1f once tuned" \
-        [iterm_name $pin] [$net getName] $predicted [lindex $errors 1] [lindex $errors 2] $cost]
-      if {$cost <= 6.0} break
-      disconnect_tap $pin $repeaters
-      set repeaters {}
-    }
-    set choice [lindex [lsort -real -index 1 $trials] 0]
-    if {![llength $repeaters]} {
-      connect_tap $pin [lindex $choice 0]
-    }
-    set errors [lrange $choice 2 4]
-
-    lassign [tune_tap $pin $macros $target $target_ff $errors] errors count
-    lappend hung [list $pin $macros $offset $count]
-    puts [format "hang %-60s %d nets tried, SS %+.1f ps, FF %+.1f ps against the targets, %d buffers" \
-      [iterm_name $pin] [llength $trials] [lindex $errors 1] [lindex $errors 2] $count]
-  }
-
-  # Second pass
-  # The taps' first buffers still load the tree a little, so the flops are
-  # measured again, and a tap that is now early gets more buffers.
-  set core_mean [mean [dict values [register_arrivals clk_core]]]
-  set core_mean_ff [mean [dict values [register_arrivals clk_core ff_func]]]
-  puts [format "clk_core after the taps: mean %.1f ps at SS and %.1f ps at FF" $core_mean $core_mean_ff]
-  foreach entry $hung {
-    lassign $entry pin macros offset count
-    set target [expr {$core_mean + $offset}]
-    set target_ff [expr {$core_mean_ff + $offset * $core_mean_ff / $core_mean}]
-    lassign [tune_tap $pin $macros $target $target_ff [tap_errors $macros $target $target_ff]] errors added
-    incr count $added
+    set now [macro_arrival $macros]
     foreach macro $macros {
-      lappend results [list [iterm_name $macro] $offset $target [arrival [iterm_name $macro]] \
-        $target_ff [arrival [iterm_name $macro] ff_func] $count]
+      lappend results [list [iterm_name $macro] [dict get $hang offset] $target [arrival [iterm_name $macro]] $count]
     }
-    puts [format "tap %-60s SS %+.1f ps, FF %+.1f ps against the targets, %d buffers" \
-      [iterm_name $pin] [lindex $errors 1] [lindex $errors 2] $count]
+    puts [format "hang %-60s target %.1f ps, now %.1f ps, %d buffers" [iterm_name $pin] $target $now $count]
   }
 
   # The taps load the tree nets that they hang on, so the flops are measured
   # again before clk_cfg is balanced to them.
   set core_arrivals [register_arrivals clk_core]
   set core_mean [mean [dict values $core_arrivals]]
-  puts [format "clk_core after the taps: mean %.1f ps" $core_mean]
+  puts [format "clk_core after the taps: mean %.1f ps, spread %.1f ps" $core_mean \
+    [expr {[tcl::mathfunc::max {*}[dict values $core_arrivals]] - [tcl::mathfunc::min {*}[dict values $core_arrivals]]}]]
 
   # clk_cfg against clk_core
   # nlc_regs exchanges data with the core as if on one clock, so the smaller
@@ -701,27 +561,6 @@ if {$step eq "tree"} {
   detailed_placement
   estimate_parasitics -placement
 
-  # The taps' errors and the insertion delay as the stage leaves them, once
-  # legal, against the flops' mean then
-  set core_arrivals [register_arrivals clk_core]
-  set core_mean [mean [dict values $core_arrivals]]
-  set core_mean_ff [mean [dict values [register_arrivals clk_core ff_func]]]
-  set results [lmap row $results {
-    lassign $row pin offset target time target_ff time_ff count
-    list $pin $offset [expr {$core_mean + $offset}] [arrival $pin] \
-      [expr {$core_mean_ff + $offset * $core_mean_ff / $core_mean}] [arrival $pin ff_func] $count
-  }]
-  # post-6 and post-7 read their latest flop 11.4 and 10.5 ps earlier once
-  # routed and extracted than here (354.3 to 342.9 ps, 360.7 to 350.2 ps),
-  # so the latest flop here is held to 355 ps for the 350 ps target.
-  set core_max [tcl::mathfunc::max {*}[dict values $core_arrivals]]
-  set insertion [format "clk_core after the taps: mean %.1f ps, latest %.1f ps, spread %.1f ps at SS; mean %.1f ps at FF" \
-    $core_mean $core_max [expr {$core_max - [tcl::mathfunc::min {*}[dict values $core_arrivals]]}] $core_mean_ff]
-  puts $insertion
-  if {$core_max > 355.0} {
-    error "the latest clk_core flop arrives at [format %.1f $core_max] ps at SS, over 355 ps, so the 350 ps insertion target would fail once routed"
-  }
-
   # Constraints after the tree
   # Port budgets now count from the mean arrival at the registers, so the
   # SDC is read again with the tree in place.
@@ -736,14 +575,6 @@ if {$step eq "tree"} {
   define_scene ss_shift -mode shift -liberty $ss_libs
   define_scene ff_shift -mode shift -liberty $ff_libs
   read_sdc $::env(SDC_shift)
-  # clk_scan is a plain signal in functional mode, where repair_design
-  # buffered its port net and trunk, so those nets become clock nets here,
-  # before this session's first estimate.
-  set marked [plain_clock_nets]
-  foreach net $marked {
-    $net setSigType CLOCK
-  }
-  puts "shift mode: [llength $marked] nets of the clk_scan network marked as clock nets"
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set mode shift
@@ -767,7 +598,6 @@ proc summary {stage} {
 if {$step eq "tree"} {
   file delete $report_dir/cts_summary.txt
 }
-check_clock_nets
 summary $step
 
 # Timing repair
@@ -807,13 +637,8 @@ foreach inst [$block getInsts] {
 set channel [open $report_dir/cts_summary.txt a]
 puts $channel [format "$mode hold repair: %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
-if {[info exists insertion]} {
-  puts $channel $insertion
-}
 foreach result $results {
-  lassign $result pin offset target time target_ff time_ff count
-  puts $channel [format "schedule %-60s offset %4d SS target %6.1f ps tree %6.1f ps (%+5.1f), FF target %6.1f ps tree %6.1f ps (%+5.1f), %d tuning buffers" \
-    $pin $offset $target $time [expr {$time - $target}] $target_ff $time_ff [expr {$time_ff - $target_ff}] $count]
+  puts $channel [format "schedule %-60s offset %4d target %6.1f ps after tree %6.1f ps, %d tuning buffers" {*}$result]
 }
 puts $channel "run time [expr {[clock seconds] - $block_start}] s"
 close $channel

@@ -191,10 +191,8 @@ proc group_arrival {members scene} {
 # family on the extracted wires, which a change of size leaves valid, and
 # the size that gives the smallest of the larger SS and FF errors is kept.
 # While a tap is still off, the cells ahead of it that serve the taps alone
-# are tried in the same way, up to six stages. A size below the one that
-# the tree stage chose is never taken: in post-7 the taps sized down to
-# BUFx2 and ICGx2 drifted 2 to 12 ps after the ECO's own reroute, because a
-# weak driver follows its rerouted wire most.
+# are tried in the same way, up to six stages. The far accumulator bank's
+# tap is a buffer and a gate behind four repeaters.
 # The two corners are weighed together, because a tap that is mostly cells
 # speeds up at FF more than the flops' mean does. Extraction drops the
 # router's patches from the database in memory, so this session writes only
@@ -203,17 +201,6 @@ proc tap_cost {members ss_target ff_target} {
   set ss_now [expr {[group_arrival $members ss_func] - $ss_target}]
   set ff_now [expr {[group_arrival $members ff_func] - $ff_target}]
   return [list [expr {max(abs($ss_now), abs($ff_now))}] $ss_now $ff_now]
-}
-
-# A size that takes a corner over the schedule's 15 ps, where it was within,
-# is not taken, whatever it gains at the other.
-proc tap_within {trial before} {
-  foreach index {1 2} {
-    if {abs([lindex $trial $index]) > 15.0 && abs([lindex $trial $index]) > abs([lindex $before $index])} {
-      return 0
-    }
-  }
-  return 1
 }
 
 # Sizes of a driver's family in its own flavour
@@ -300,7 +287,6 @@ if {$::env(ECO_STEP) eq "measure"} {
   # Two passes, because taps share repeaters and gates, and a later tap's
   # sizes move an earlier one.
   set chosen {}
-  set tree_sizes {}
   foreach pass {1 2} {
     dict for {key members} $groups {
       set cost [tap_cost $members {*}[dict get $targets $key]]
@@ -309,15 +295,11 @@ if {$::env(ECO_STEP) eq "measure"} {
         set driver [tap_driver $net]
         if {$driver eq ""} break
         set first [[$driver getMaster] getName]
-        if {![dict exists $tree_sizes [$driver getName]]} {
-          dict set tree_sizes [$driver getName] $first
-        }
-        set family_sizes [family $first]
         set best [concat $cost $first]
-        foreach master [lrange $family_sizes 0 [lsearch -exact $family_sizes [dict get $tree_sizes [$driver getName]]]] {
+        foreach master [family $first] {
           $driver swapMaster [[ord::get_db] findMaster $master]
           set trial [tap_cost $members {*}[dict get $targets $key]]
-          if {[lindex $trial 0] < [lindex $best 0] - 0.5 && [tap_within $trial $cost]} {
+          if {[lindex $trial 0] < [lindex $best 0] - 0.5} {
             set best [concat $trial $master]
           }
         }

@@ -77,7 +77,7 @@ views: $(VIEW_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/nlc_$(co
 post: gds views
 
 # Content stamps come from the stamp macro of common.mk.
-$(BUILD_DIR)/cts.md5: $(PLACE_ODB) flow/cts.tcl flow/clock_nets.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
+$(BUILD_DIR)/cts.md5: $(PLACE_ODB) flow/cts.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_GATE_CELL) $(CTS_MACRO_BUF) $(CTS_TUNE_BUF) $(CTS_BALANCE_BUF) $(CTS_VT) $(TEST_NET_BUF) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE))
 
 $(BUILD_DIR)/grt.md5: $(CTS_ODB) flow/route.tcl $(POST_INPUTS)
