@@ -26,6 +26,10 @@ eco-2       d7e069e ECO on post-5                          +7.4 ps              
 post-6      d7e069e sign-off         +8.8 ps   0.0 ps      +7.1 ps   0          0     10,475.1 um2     post-6.rst
 clock-3     9d5cfd7 clock tree only                                                                    clock-3.rst
 post-7      9d5cfd7 sign-off         +9.0 ps   0.0 ps      +7.2 ps   0          0     10,471.9 um2     post-7.rst
+clock-4     8a76d24 clock tree, one                                                                    clock-4.rst
+                    trial routed
+post-8      8a76d24 ECO route,       +9.2 ps   0.0 ps      -3.6 ps   0          129   10,472.8 um2     post-8.rst
+                    stopped
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -80,3 +84,11 @@ not committed, and the fifth is 9d5cfd7's. post-7 is the whole chain from a clea
 sign-off passed, but its targets missed the skew schedule at SS (+25.2 ps)
 and the clk_core insertion delay (350.2 ps at the latest flop), so its tree
 stage was taken out again and release 1.0 stands (post-7.rst).
+clock-4 ran the tree stage alone on post-6's placed database in four
+trials, with every net of the clock network made as a clock net, and
+took trial h through global route and, on a copy with only its clock nets,
+through detailed route and extraction; trial h's tree stage is 53fd406's.
+post-8 is the whole chain from a clean clone of 8a76d24. It stopped in
+the ECO's detailed route with 129 violations; its figures come from the
+ECO's unfinished database with the targets script's own extraction, and
+its hold figure is shift mode at FF at input ports (post-8.rst).

@@ -21,7 +21,7 @@ and the whole sign-off. At 0c34f96 `signoff run --release` gives
 
 The design is **not signed off**, because one target of the project's own
 scripts is missed: the skew schedule, up to 18.3 ps late at SS and 25.9 ps
-early at FF (shift mode; 21.3 ps in func mode) against 15 ps, after four
+early at FF (shift mode; 21.3 ps in func mode) against 15 ps, after five
 attempts. It stands in `signoff/pending` with its figure and cause. Every
 other target and every check of the sign-off passes.
 
@@ -31,6 +31,18 @@ modes, but left them up to 25.2 ps late at SS and put five flops 0.2 ps over
 the 350 ps insertion target. Because that is worse than post-6 on a target
 that post-6 meets, release 1.0 stands, and the flow on main is release
 1.0's again (the attempt's tree stage and ECO are at 9d5cfd7).
+
+The fifth attempt, post-8 (`runs/post-8.rst`, trials in `runs/clock-4.rst`),
+made every net of the SRAM taps a clock net at the tree stage, so that the
+tree stage's estimate and global route agree exactly, and on its ECO
+database the schedule passed in both modes at both corners (worst +10.3 ps
+at SS, -12.0 ps at FF in shift mode) with the insertion target met (341.9 ps
+at the latest flop). But the ECO's detailed route stopped once on DRT-1231
+and ended its second try with 129 violations, so the run stopped before
+fill, the views, the hand-off set and sign-off, and on that database hold
+in shift mode at FF read -3.6 ps at 15 input-port endpoints. No release was made from it,
+release 1.0 stands, and the flow on main is release 1.0's again (the
+attempt's tree stage, its clock-net check and ECO are at 8a76d24).
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -92,10 +104,11 @@ comparison, port buffers on scan_en, test_mode and scan_out, the clk_scan
 and test_mode edges, the hand-off set with its manifest and model check,
 and the reset tests of the specification.
 
-Open, listed in `signoff/pending`: the skew schedule, after four attempts
+Open, listed in `signoff/pending`: the skew schedule, after five attempts
 (tree-stage tuning in post-3, ECO sizing in post-4, gate copies with ECO
 sizing in post-5 and post-6, a gate beside each group of macros with taps
-chosen at both corners in post-7). The SRAM taps' own branches are cells on
+chosen at both corners in post-7, the same with the taps' nets made as
+clock nets in post-8). The SRAM taps' own branches are cells on
 short wires, whose delay falls to 0.63 to 0.65 of its SS value at FF, while
 the flops' latency, with more wire in it, falls to 0.72, so sizing trades one
 corner against the other (`runs/post-6.rst`). post-7 chose each tap's tree
@@ -103,10 +116,14 @@ net at both corners and balanced them, but the tree stage times the taps'
 own nets as plain signal wires, with 1.7 times a clock wire's resistance,
 so the taps came out 1 to 40 ps earlier once routed, and the ECO's
 downsizing that made up for it drifted by up to 12 ps more when rerouted
-(`runs/post-7.rst`, `runs/clock-3.rst`). Marking those nets as clock nets
-at the tree stage is the next step, and is not yet in the flow. Every SRAM
-clock is still 42 to 54 ps ahead of the flops at SS, so the miss stays
-inside the block.
+(`runs/post-7.rst`, `runs/clock-3.rst`). post-8 made those nets clock nets
+at the tree stage and met the schedule on its ECO database, but the run
+stopped on the ECO's route (129 violations after a DRT-1231 stop, on 26
+clock trunk nets and 18 plain nets, only one of which carries a cell that
+the ECO resized). The
+next step is an ECO route that clears such a stop, then a whole run of
+8a76d24's tree stage. Every SRAM clock is still 42 to 54 ps ahead of the
+flops at SS, so the miss stays inside the block.
 
 ## Verification
 
