@@ -101,6 +101,13 @@ nets that taps hang on) and 18 plain nets of 2 to 59 pins. Only one of the
 44 nets carries a cell that the ECO resized. Why the router left them was
 not traced; post-7's ECO route, without the DRT-1231 stop, ended at 0.
 
+A cure was tried by hand after the run, outside the flow: on
+``eco.odb_drc.odb`` the wires of those 44 nets were destroyed, their guides
+kept, and the detailed router run again on the whole database (12
+threads). It went from 198 violations to 31, 11, 3, 3 and 0 in 21 minutes.
+That database was not taken further (no fill, GDS or sign-off), and the
+step is not in the flow.
+
 After the ECO, on its unfinished database
 =========================================
 

@@ -39,10 +39,11 @@ database the schedule passed in both modes at both corners (worst +10.3 ps
 at SS, -12.0 ps at FF in shift mode) with the insertion target met (341.9 ps
 at the latest flop). But the ECO's detailed route stopped once on DRT-1231
 and ended its second try with 129 violations, so the run stopped before
-fill, the views, the hand-off set and sign-off, and on that database hold
-in shift mode at FF read -3.6 ps at 15 input-port endpoints. No release was made from it,
-release 1.0 stands, and the flow on main is release 1.0's again (the
-attempt's tree stage, its clock-net check and ECO are at 8a76d24).
+fill, the views, the hand-off set and sign-off. On that database, timed
+with the targets script's own extraction, hold in shift mode at FF read
+-3.6 ps at 15 input-port endpoints. No release was made from it, release
+1.0 stands, and the flow on main is release 1.0's again (the attempt's
+tree stage, its clock-net check and ECO are at 8a76d24).
 
 The RTL is frozen at 2676197 (`rtl/` has not changed since). The outline,
 256.608 x 160.380 um, was computed from the frozen netlist at 53% and 1.6:1
@@ -120,9 +121,10 @@ downsizing that made up for it drifted by up to 12 ps more when rerouted
 at the tree stage and met the schedule on its ECO database, but the run
 stopped on the ECO's route (129 violations after a DRT-1231 stop, on 26
 clock trunk nets and 18 plain nets, only one of which carries a cell that
-the ECO resized). The
-next step is an ECO route that clears such a stop, then a whole run of
-8a76d24's tree stage. Every SRAM clock is still 42 to 54 ps ahead of the
+the ECO resized). Destroying those 44 nets' wires and routing again
+cleared them in 21 minutes when tried by hand on post-8's ECO database, so
+the next step is that retry in the ECO stage, a shift-mode hold fix at the
+input ports, then a whole run of 8a76d24's tree stage. Every SRAM clock is still 42 to 54 ps ahead of the
 flops at SS, so the miss stays inside the block.
 
 ## Verification
