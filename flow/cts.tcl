@@ -241,7 +241,8 @@ if {$step eq "tree"} {
 
   # Clock gates
   # Every gate sits in the path of its whole tree, and ICGx1 is slow with the
-  # wire to the first tree buffer, so all of them become ICGx4 (LVT).
+  # wire to the first tree buffer, so all of them become CTS_GATE_CELL, the
+  # ICGx4 of the tree's Vt (SLVT).
   foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
       $inst swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
@@ -444,9 +445,10 @@ if {$step eq "tree"} {
 
   # Hang the macros
   # Each hang point tries the tree nets from the nearest one toward the root
-  # and keeps the first whose macro pins arrive ahead of the target. LVT
-  # buffers beside the pin then take up the rest. Only the macro pins can
-  # measure the result, since a gate and a driver add their own delay.
+  # and keeps the first whose macro pins arrive ahead of the target. Tuning
+  # buffers (CTS_TUNE_BUF) beside the pin then take up the rest. Only the
+  # macro pins can measure the result, since a gate and a driver add their
+  # own delay.
   set tune_cell $::env(CTS_TUNE_BUF)
   set results {}
   foreach hang $hangs {

@@ -24,7 +24,7 @@ memory_collect
 memory_map
 
 # Hold every flop until it is named, so that opt_merge keeps equal RTL
-# registers (s_axi_awready and s_axi_wready, say) apart.
+# registers (awready_q and wready_q, say) apart.
 setattr -set keep 1 {t:$*dff*}
 
 # Coarse synthesis with Booth multipliers and Kogge-Stone carry lookahead

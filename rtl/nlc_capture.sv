@@ -94,12 +94,15 @@ module nlc_capture (
   logic        fill_write;
   logic        fill_abort;
   logic        fill_done;
+  logic [7:0]  write_addr;
 
+  // A commit ends the fill, and the beat of that cycle starts it again at word 0
   assign buffer_free = ~buf_full[fill_sel];
-  assign fill_start = ~commit_now & ~filling & in_valid & buffer_free & enable;
+  assign fill_start = (~filling | commit_now) & in_valid & buffer_free & enable;
   assign fill_write = fill_start | (~commit_now & filling & in_valid);
   assign fill_abort = ~commit_now & filling & ~in_valid;
-  assign fill_done = fill_write & (fill_addr == 8'd255);
+  assign write_addr = commit_now ? 8'd0 : fill_addr;
+  assign fill_done = fill_write & (write_addr == 8'd255);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,12 +112,15 @@ module nlc_capture (
       next_seq <= '0;
       first_valid <= '0;
     end else begin
-      if (commit_now | fill_abort | fill_done) begin
+      if (fill_abort | fill_done) begin
         filling <= 1'b0;
         fill_addr <= '0;
       end else if (fill_write) begin
         filling <= 1'b1;
-        fill_addr <= fill_addr + 8'd1;
+        fill_addr <= write_addr + 8'd1;
+      end else if (commit_now) begin
+        filling <= 1'b0;
+        fill_addr <= '0;
       end
 
       if (fill_done) begin
@@ -122,8 +128,12 @@ module nlc_capture (
         next_seq <= next_seq + 4'd1;
       end
 
+      // first_valid trails next_seq by at most eight, so the solver's 4-bit
+      // distance stays exact however many records follow a commit
       if (commit_now) begin
         first_valid <= next_seq;
+      end else if (fill_done && (next_seq - first_valid) == 4'd8) begin
+        first_valid <= first_valid + 4'd1;
       end
     end
   end
@@ -223,7 +233,7 @@ module nlc_capture (
       .clk   (ram_clk[b]),
       .ce    (ram_ce[b]),
       .we    (ram_we[b]),
-      .addr  (ram_we[b] ? fill_addr : buf_rd_addr),
+      .addr  (ram_we[b] ? write_addr : buf_rd_addr),
       .wdata (write_word),
       .rdata (ram_rdata[b])
     );

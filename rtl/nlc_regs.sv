@@ -252,15 +252,30 @@ module nlc_regs (
     end
   end
 
+  // Handshake outputs
+  // Each drops in the cycle that rst rises, because the registers behind them
+  // clear only at the next edge.
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q & ~rst;
+  assign s_axi_wready = wready_q & ~rst;
+  assign s_axi_arready = arready_q & ~rst;
+  assign s_axi_bvalid = bvalid_q & ~rst;
+  assign s_axi_rvalid = rvalid_q & ~rst;
+
   // Access sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rresp <= OKAY;
       win_req <= 1'b0;
@@ -268,22 +283,22 @@ module nlc_regs (
       case (state)
         IDLE: begin
           if (s_axi_awvalid && s_axi_wvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
             state <= WRITE_TAKE;
           end else if (s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
+            arready_q <= 1'b1;
             state <= READ_TAKE;
           end
         end
 
         WRITE_TAKE: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
+          awready_q <= 1'b0;
+          wready_q <= 1'b0;
           if (is_window && wstrb == 4'hf) begin
             state <= WRITE_WINDOW;
           end else begin
-            s_axi_bvalid <= 1'b1;
+            bvalid_q <= 1'b1;
             s_axi_bresp <= (decoded && !is_window) ? OKAY : SLVERR;
             state <= WRITE_RESPONSE;
           end
@@ -292,12 +307,12 @@ module nlc_regs (
         WRITE_WINDOW: begin
           if (win_req && win_ack) begin
             win_req <= 1'b0;
-            s_axi_bvalid <= 1'b1;
+            bvalid_q <= 1'b1;
             s_axi_bresp <= OKAY;
             state <= WRITE_RESPONSE;
           end else if (core_in_reset) begin
             win_req <= 1'b0;
-            s_axi_bvalid <= 1'b1;
+            bvalid_q <= 1'b1;
             s_axi_bresp <= SLVERR;
             state <= WRITE_RESPONSE;
           end else if (!win_ack) begin
@@ -307,17 +322,17 @@ module nlc_regs (
 
         WRITE_RESPONSE: begin
           if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
             state <= IDLE;
           end
         end
 
         READ_TAKE: begin
-          s_axi_arready <= 1'b0;
+          arready_q <= 1'b0;
           if (is_window) begin
             state <= READ_WINDOW;
           end else begin
-            s_axi_rvalid <= 1'b1;
+            rvalid_q <= 1'b1;
             s_axi_rresp <= decoded ? OKAY : SLVERR;
             state <= READ_RESPONSE;
           end
@@ -326,12 +341,12 @@ module nlc_regs (
         READ_WINDOW: begin
           if (win_req && win_ack) begin
             win_req <= 1'b0;
-            s_axi_rvalid <= 1'b1;
+            rvalid_q <= 1'b1;
             s_axi_rresp <= OKAY;
             state <= READ_RESPONSE;
           end else if (core_in_reset) begin
             win_req <= 1'b0;
-            s_axi_rvalid <= 1'b1;
+            rvalid_q <= 1'b1;
             s_axi_rresp <= SLVERR;
             state <= READ_RESPONSE;
           end else if (!win_ack) begin
@@ -341,7 +356,7 @@ module nlc_regs (
 
         READ_RESPONSE: begin
           if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
             state <= IDLE;
           end
         end

@@ -80,16 +80,14 @@ module nlc_solver (
   logic [2:0] term;
   logic       last_step;
 
-  assign last_step = (state == Multiply) ? (step == 6'd39)
-                   : (state == Divide) ? (step == 6'd16)
-                   : (step == 6'(cond_m));
-
-  // Record
+  // Record, with the CTRL fields that judge it
   logic [7:0]  count;
   logic [3:0]  seq;
   logic        saturated;
   logic        overflow;
   logic [23:0] stamp;
+  logic [3:0]  record_step_k;
+  logic [3:0]  record_cond_m;
 
   always_ff @(posedge clk) begin
     if ((state == Idle) & rec_ready) begin
@@ -97,6 +95,8 @@ module nlc_solver (
       seq <= rec_seq;
       saturated <= rec_saturated;
       overflow <= rec_overflow;
+      record_step_k <= step_k;
+      record_cond_m <= cond_m;
       case (rec_seq[1:0])
         2'd0:    stamp <= stamp0;
         2'd1:    stamp <= stamp1;
@@ -105,6 +105,10 @@ module nlc_solver (
       endcase
     end
   end
+
+  assign last_step = (state == Multiply) ? (step == 6'd39)
+                   : (state == Divide) ? (step == 6'd16)
+                   : (step == 6'(record_cond_m));
 
   // Entry reads
   logic       read_last;
@@ -342,7 +346,7 @@ module nlc_solver (
           end
         end
         CondSub: begin
-          if (cond_m == 4'd0) begin
+          if (record_cond_m == 4'd0) begin
             state <= CondCompare;
           end else begin
             state <= CondShift;
@@ -474,10 +478,10 @@ module nlc_solver (
   logic               round2;
   logic               round3;
 
-  assign half_mask = (18'd1 << step_k) >> 1;
+  assign half_mask = (18'd1 << record_step_k) >> 1;
   assign sticky_mask = half_mask - 18'd1;
-  assign floor2 = error2 >>> step_k;
-  assign floor3 = error3 >>> step_k;
+  assign floor2 = error2 >>> record_step_k;
+  assign floor3 = error3 >>> record_step_k;
   assign round2 = |(error2 & half_mask) & (|(error2 & sticky_mask) | floor2[0]);
   assign round3 = |(error3 & half_mask) & (|(error3 & sticky_mask) | floor3[0]);
 
@@ -507,13 +511,14 @@ module nlc_solver (
   logic       reject;
   logic       drop;
   logic       leaving;
+  logic       coef_full;
 
   assign stale_distance = first_valid - seq;
   assign zero = (count == 8'd0);
   assign stale = (stale_distance != 4'd0) & ~stale_distance[3];
   assign ill = det_not_positive | cond_fail | big2 | big3;
   assign reject = zero | saturated | stale | ill;
-  assign drop = ~reject & coef_valid;
+  assign drop = ~reject & coef_full;
   assign leaving = (state == Leave);
 
   // Coefficient port
@@ -521,17 +526,19 @@ module nlc_solver (
     if (rst) begin
       coef2 <= '0;
       coef3 <= '0;
-      coef_valid <= 1'b0;
-    end else if (leaving & ~reject & ~coef_valid) begin
+      coef_full <= 1'b0;
+    end else if (leaving & ~reject & ~coef_full) begin
       coef2 <= next2;
       coef3 <= next3;
-      coef_valid <= 1'b1;
+      coef_full <= 1'b1;
     end else if (coef_ready) begin
-      coef_valid <= 1'b0;
+      coef_full <= 1'b0;
     end
   end
 
+  // coef_valid drops in the cycle that rst rises, so no result leaves in reset
   assign coef_data = {coef3, coef2};
+  assign coef_valid = coef_full & ~rst;
 
   // Counters
   always_ff @(posedge clk) begin
