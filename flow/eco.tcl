@@ -687,15 +687,60 @@ for {set attempt 1} {1} {incr attempt} {
     close $channel
   }
 }
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set channel [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $channel]]
+
+# Nets left in violation
+# On post-8 the route ended with 129 violations on 44 nets, clock trunks
+# among them, that its own iterations did not clear. Taking those nets' wires
+# off and routing them again cleared every one, so the route runs again while
+# violations are left, at most twice.
+proc violation_nets {block report} {
+  set channel [open $report]
+  set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $channel]]
   close $channel
+  set nets {}
+  foreach source [concat {*}$sources] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+    } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      continue
+    }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
 }
-set channel [open $report_dir/eco_summary.txt a]
-puts $channel "eco detailed route violations $violations, run time [expr {[clock seconds] - $start}] s"
-close $channel
+
+for {set round 1} {1} {incr round} {
+  set violations 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  set channel [open $report_dir/eco_summary.txt a]
+  puts $channel "eco detailed route round $round: violations $violations, run time [expr {[clock seconds] - $start}] s"
+  close $channel
+  if {$violations == 0 || $round == 3} break
+
+  set nets [violation_nets $block $report_dir/eco_drc.rpt]
+  if {![llength $nets]} break
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set channel [open $report_dir/eco_summary.txt a]
+  puts $channel "eco detailed route round $round: [llength $nets] nets in violation taken off"
+  close $channel
+  file rename -force $report_dir/eco_drc.rpt $report_dir/eco_drc_round$round.rpt
+  tee -file $report_dir/eco_route_round[expr {$round + 1}].log \
+    [list detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+}
 if {$violations > 0} {
   write_db [file rootname $::env(ECO_OUTPUT)]_drc.odb
   error "the ECO route ends with $violations violations, see $report_dir/eco_drc.rpt"
