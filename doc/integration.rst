@@ -214,7 +214,8 @@ rst_cfg_n   4 clk_cfg cycles    every register, the AXI4-Lite port and irq
 
 The two resets are independent. What a reset of one domain alone does is
 given in the plan (Madrona-NLC nonlinearity estimator: plan, section
-Resets). In test mode the synchronisers run on clk_scan, so a reset takes
+Resets). Reset the corrector together with rst_core_n, because c2 and c3
+restart at 0. In test mode the synchronisers run on clk_scan, so a reset takes
 effect only on clk_scan edges and its low time counts in clk_scan cycles.
 
 Modes and scan

@@ -54,7 +54,9 @@ Both are valid/ready. A transfer happens at a clk_core edge where valid and
 ready are both high. adc_ready is low while the core domain is in reset and
 rises at the first edge after the internal reset releases. The source must not
 rely on back-pressure: beats offered while no buffer is free are taken and
-discarded.
+discarded. A buffer is freed no earlier than 10,700 cycles after its last beat
+and 10,752 cycles after the previous buffer was freed, and no later than
+12,300 cycles after the later of the two. The exact cycle is free.
 
 coef_valid rises with a new {c3, c2} and stays high, with coef_data stable,
 until the edge at which coef_ready is high. coef_data keeps its value after
@@ -91,7 +93,8 @@ offset    name           access contents
 0x004     COMMIT         WO     bit 0 = 1 with wstrb[0] set copies the staged map, FOLD and XSHIFT into the
                                 active set; reads as 0
 0x008     STATUS         RO     see below
-0x00C     IRQ_STATUS     W1C    bit 0 UPDATE, 1 REJECT, 2 DROP, 3 ABORT
+0x00C     IRQ_STATUS     W1C    bit 0 UPDATE, 1 REJECT, 2 DROP, 3 ABORT; a clearing write needs
+                                wstrb[0]
 0x010     IRQ_ENABLE     RW     bits 3:0, one for each IRQ_STATUS bit; reset 0
 0x014     RECORD_COUNT   RO     core; records that reached the solver, 16 bits, wraps
 0x018     ABORT_COUNT    RO     core; aborted fills, 16 bits, saturates at 65,535
@@ -127,10 +130,14 @@ bits  field     reset  function
 0     ENABLE    0      1 lets capture start records; 0 lets records in flight finish
 1     FOLD      0      staged; 1 merges each run of adjacent selected bins into one entry
 7:4   XSHIFT    0      staged; product scaling s, products are divided by 2^s
-11:8  STEP_K    4      loop step k, the update is e / 2^k; a write below 2 stores 2
-15:12 COND_M    8      conditioning test det x 2^m >= A x C
+11:8  STEP_K    4      loop step k, the update is e / 2^k; a write below 2 stores 2;
+                       read once per record, when its solve starts
+15:12 COND_M    8      conditioning test det x 2^m >= A x C; read once per record,
+                       when its solve starts
 ===== ========= ====== =========================================================
 
+A CTRL write takes effect at the clk_cfg edge that takes it, and ENABLE
+applies from the beat accepted at that edge.
 CTRL reads back FOLD and XSHIFT as staged. ACTIVE0 to ACTIVE7 and bits 1 and
 7:4 of STATUS show the active copies.
 
@@ -182,24 +189,26 @@ window write while records are in flight    the word changes between two reads o
                                             unit; which samples of the frames in flight use
                                             it is free, so software writes the window and
                                             then commits, which rejects those records
-window access and a basis read in one cycle the basis read goes first, the access waits
+window access and a basis read in one cycle the basis read goes first, and the access
+                                            waits. A window access is answered within
+                                            four clk_cfg cycles of its handshake.
 map or FOLD write while records are in      no effect on them until COMMIT
 flight
 COMMIT within four cycles of a record's     the record may or may not be STALE
 first beat
-COMMIT during a fill                        the fill restarts at the next beat, no abort
-                                            is counted
+COMMIT during a fill                        the fill restarts at the next beat while
+                                            ENABLE is set, no abort is counted
 two COMMITs during one record               the same as one
 new result while coef_valid is high         dropped, counted, c2 and c3 unchanged
 event and W1C write on one IRQ bit          the bit stays set
 write and read waiting in one cycle         write first
 rst_core_n during a fill or transform       every record in flight is abandoned; no result
 rst_core_n during a window access           an access that the core has not performed when
-                                            its reset asserts completes with SLVERR and has
-                                            no effect; one that it has performed completes
-                                            with OKAY
+                                            its reset asserts completes with SLVERR, reads
+                                            returning 0, and has no effect; one that it has
+                                            performed completes with OKAY
 rst_cfg_n during an AXI access              the access is abandoned without a response
-rst_cfg_n during a window write             abandoned without a response; the word may or
-                                            may not be written
+rst_cfg_n while a window write is offered   abandoned without a response; the word may or
+or in progress                              may not be written
 rst_cfg_n while records are in flight       counts as a COMMIT; they end as STALE
 =========================================== ===================================================

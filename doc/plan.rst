@@ -60,7 +60,8 @@ also counts every accepted beat, including those discarded while no buffer is
 free or CTRL.ENABLE is clear (24 bits, from 0 after reset, wrapping), and keeps
 the count at each record's first beat as the record's start stamp, which the
 solver reports in REC_START. A fill in progress when a COMMIT takes effect is
-restarted at the next beat, without counting an abort, so every record began
+restarted at the next beat while ENABLE is set, without counting an abort,
+so every record began
 either wholly before or wholly after a commit. Buffer words
 hold one beat, sample i of the beat in bits 16i+15 to 16i, sign-extended to
 16 bits. Sample n of the record is in word n/8, lane n mod 8. Buffer A is
@@ -639,11 +640,17 @@ Accumulator to solver. ``rec_ready`` pulses when a bank is complete, with
 and ``sol_rd_word[1:0]``; ``sol_rd_data[63:0]`` is valid two cycles later.
 The solver finishes within 2,000 cycles, well before the next swap.
 
-Commit tracker. ``nlc_capture`` keeps ``first_valid[3:0]``, the sequence
-number that the next completed record will get, as it stood when the latest
-commit took effect. A record is stale when (first_valid - seq) mod 16 lies in
-1 to 7. At most four completed records are in flight, so the comparison is
-exact. The solver applies it when a record leaves. The capture unit also
+Commit tracker. ``nlc_capture`` keeps ``first_valid[3:0]``. A commit sets it
+to the sequence number that the next completed record will get. While no
+commit comes, it steps on by one whenever a record completes eight numbers
+past it, so it never trails the next sequence number by more than eight. A
+record is stale when (first_valid - seq) mod 16 lies in 1 to 7. At most four
+completed records are in flight, so a record from before the latest commit
+is at most four numbers behind first_valid and one from after it at most
+seven ahead, and the comparison is exact however many records follow a
+commit. For example, after a commit that sets first_valid to 3, record 11
+completes and moves it to 4, record 12 moves it to 5, and so on. The solver
+applies the test when a record leaves. The capture unit also
 keeps the start stamps of the last four records, indexed by seq[1:0], as
 ``stamp0`` to ``stamp3`` (24 bits each), and the solver copies the one of its
 record into REC_START.
