@@ -34,6 +34,8 @@ module nlc_tb;
   localparam logic [31:0] CTRL_MASK = 32'h0000_FFF3;
 
   localparam int RECORD_CYCLES = 10752;
+  localparam int WORKLOAD_RECORDS = 17;
+  localparam int POWER_RECORDS = 5;
   localparam int ROW_WORDS = 21;
   localparam int CFG_WORDS = 10;
   localparam int RECORD_WAIT = 40000;
@@ -1236,12 +1238,17 @@ module nlc_tb;
     setup(0, 4);
     repeat_next = 0;
     repeat_on = 1'b1;
-    for (int i = 0; i < 7; i++) begin
+
+    // enough records for the sequence number to wrap with no further COMMIT
+    for (int i = 0; i < WORKLOAD_RECORDS; i++) begin
       check_next_record(info);
       check(info.loaded, $sformatf("workload record %0d did not update the coefficients", i + 1));
     end
+
+    // The power window stays at the five records after the first transfer, so the activity
+    // that the power check reads does not grow with the run.
     steady = transfer_cycles.size() - 2;
-    if (steady < 4) begin
+    if (steady < POWER_RECORDS) begin
       fail($sformatf("only %0d coefficient transfers", transfer_cycles.size()));
     end else begin
       first = transfer_cycles[1];
@@ -1251,7 +1258,7 @@ module nlc_tb;
       end
       $display("FIGURE record_cycles %0d", (last - first) / steady);
       $display("FIGURE steady_start_ns %0d", longint'(first * period_ns));
-      $display("FIGURE steady_end_ns %0d", longint'(last * period_ns));
+      $display("FIGURE steady_end_ns %0d", longint'(transfer_cycles[1 + POWER_RECORDS] * period_ns));
       check((last - first) == longint'(steady) * RECORD_CYCLES,
             $sformatf("sustained record period %0d/%0d cycles, expected %0d", last - first, steady, RECORD_CYCLES));
     end
@@ -2449,6 +2456,7 @@ module nlc_tb;
     forget_core();
     forget_cfg();
     case (test_name)
+      "workload": watchdog_cycles = 250000;
       "closed_loop": watchdog_cycles = 200000;
       "gaps": watchdog_cycles = 250000;
       "axi": watchdog_cycles = 60000;
