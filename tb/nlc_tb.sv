@@ -422,9 +422,11 @@ module nlc_tb;
 
   // Core-side monitor: resets, sample port, coefficient port, scan
 
-  int          core_low;
+  // Pin level at the coming edge and the two before it, newest in bit 0. The two-stage
+  // synchroniser holds the internal reset in every cycle whose edge two edges back saw the pin
+  // low, so bit 2 marks a cycle in reset. The cfg monitor keeps the same on clk_cfg edges.
   int          core_high;
-  int          core_low_run;
+  logic [2:0]  core_pin_low;
   logic [35:0] load_queue[$];
   longint      transfer_cycles[$];
   bit          port_holding;
@@ -436,39 +438,25 @@ module nlc_tb;
 
   task automatic port_sample();
     bit new_load;
-    if (!rst_core_n) begin
-      core_low++;
-      core_high = 0;
-      core_low_run = core_low;
-    end else begin
-      core_high++;
-      core_low = 0;
-    end
+    core_high = rst_core_n ? core_high + 1 : 0;
+    core_pin_low = {core_pin_low[1:0], !rst_core_n};
     if (!armed) begin
       return;
     end
 
     // reset behaviour of the core ports
-    if (!rst_core_n && core_low >= 5) begin
-      if (!(adc_ready == 1'b0)) begin
-        fail("adc_ready high while the core is in reset");
+    if (core_pin_low[2]) begin
+      if (adc_ready) begin
+        fail(adc_valid ? "beat accepted while the core is in reset" : "adc_ready high while the core is in reset");
       end
-      if (!(coef_valid == 1'b0)) begin
+      if (coef_valid) begin
         fail("coef_valid high while the core is in reset");
-      end
-    end
-    if (rst_core_n && core_high == 1 && core_low_run >= 5) begin
-      if (!(adc_ready == 1'b0)) begin
-        fail("adc_ready high at the first edge after rst_core_n rose");
       end
     end
     if (rst_core_n && core_high >= 5) begin
       if (!(adc_ready == 1'b1)) begin
         fail($sformatf("adc_ready low %0d cycles after rst_core_n rose", core_high - 1));
       end
-    end
-    if (adc_valid && adc_ready && ((!rst_core_n && core_low >= 4) || (rst_core_n && core_high == 1 && core_low_run >= 4))) begin
-      fail("beat accepted while the core is in reset");
     end
     if (rst_core_n && core_high <= 5 && adc_valid && adc_ready && first_accept_after_reset < 0) begin
       first_accept_after_reset = core_high;
@@ -517,11 +505,10 @@ module nlc_tb;
     port_sample();
   end
 
-  // Register-side monitor: no AXI transfer and no irq while the cfg domain is in reset
+  // Register-side monitor: no AXI handshake and no irq while the cfg domain is in reset
 
   int     cfg_low;
-  int     cfg_high;
-  int     cfg_low_run;
+  logic [2:0] cfg_pin_low;
   logic   irq_prev;
   longint irq_rise_edge;
   longint irq_fall_edge;
@@ -529,22 +516,14 @@ module nlc_tb;
   always @(negedge clk_core) begin
     if (!clk_cfg) begin
       #(sample_ns);
-      if (!rst_cfg_n) begin
-        cfg_low++;
-        cfg_high = 0;
-        cfg_low_run = cfg_low;
-      end else begin
-        cfg_high++;
-        cfg_low = 0;
+      cfg_low = rst_cfg_n ? 0 : cfg_low + 1;
+      cfg_pin_low = {cfg_pin_low[1:0], !rst_cfg_n};
+      if (armed && cfg_pin_low[2] && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+        fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b while the cfg domain is in reset",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
-      // the internal reset is asserted by the fourth edge and still held at the first edge after the pin rises
-      if (armed && ((!rst_cfg_n && cfg_low >= 4) || (rst_cfg_n && cfg_high == 1 && cfg_low_run >= 4))) begin
-        if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
-          fail("AXI transfer accepted while the cfg domain is in reset");
-        end
-      end
-      if (armed && !rst_cfg_n && cfg_low >= 5 && (s_axi_bvalid || s_axi_rvalid || irq)) begin
-        fail("AXI response or irq while the cfg domain is in reset");
+      if (armed && !rst_cfg_n && cfg_low >= 5 && irq) begin
+        fail("irq high while the cfg domain is in reset");
       end
       if (irq && !irq_prev) begin
         irq_rise_edge = cfg_cycle;
@@ -1440,6 +1419,17 @@ module nlc_tb;
     check(info.loaded, "record after the stall did not load the port");
     check_next_record(info);
     check(info.loaded, "second record after the stall did not load the port");
+
+    // a core reset while the port holds a result
+    coef_ready = 1'b0;
+    send_block(0);
+    check_next_record(info);
+    check(info.loaded && coef_valid, "record before the core reset does not hold the port");
+    reset_pulse(1'b1, 1'b0, CORE_RESET_CYCLES);
+    note_reset(1'b1, 1'b0);
+    core_wait(CORE_RESET_CYCLES);
+    check(!coef_valid, "coef_valid high after a core reset");
+    coef_ready = 1'b1;
   endtask
 
   task automatic run_closed_loop();
@@ -1553,6 +1543,48 @@ module nlc_tb;
             $sformatf("window word %0d after a %s%s reset at cycle %0d of a %s (%s): %h, expected %h", address,
                       core ? "core" : "", cfg ? "cfg" : "", offset, write ? "write" : "read",
                       done ? (resp == OKAY ? "OKAY" : "SLVERR") : "abandoned", data, window_shadow[address]));
+    end
+  endtask
+
+  // rst_cfg_n falls just after a clk_cfg edge, and the access is first seen at the next edge or up to
+  // three later. The port may take it before the internal reset asserts and abandon it, or after the reset.
+  task automatic reset_at_offer(input bit write);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit done;
+    for (int delay = 0; delay < CFG_RESET_CYCLES; delay++) begin
+      cfg_wait();
+      core_wait(1);
+      rst_cfg_n = 1'b0;
+      fork
+        begin
+          core_wait(2 * CFG_RESET_CYCLES);
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          cfg_wait(delay);
+          if (write) begin
+            axi_write(IRQ_ENABLE, IRQ_UPDATE | IRQ_DROP, 4'hF, resp, done);
+          end else begin
+            axi_read(CTRL, data, resp, done);
+          end
+        end
+      join
+      note_reset(1'b0, 1'b1);
+      axi_idle_inputs();
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      cfg_wait(2);
+      $display("%s first seen at clk_cfg edge %0d of a cfg reset: %s", write ? "write" : "read", delay + 1,
+               done ? (resp == OKAY ? "OKAY" : "SLVERR") : "abandoned");
+      if (write) begin
+        check(!done || resp == OKAY, $sformatf("write seen at edge %0d of a cfg reset: %b", delay + 1, resp));
+        reg_expect(IRQ_ENABLE, done ? IRQ_UPDATE | IRQ_DROP : 32'h0,
+                   $sformatf("IRQ_ENABLE after a write seen at edge %0d of a cfg reset", delay + 1));
+      end else begin
+        check(!done || (resp == OKAY && data == CTRL_RESET),
+              $sformatf("read seen at edge %0d of a cfg reset: %h %b", delay + 1, data, resp));
+      end
     end
   endtask
 
@@ -1893,6 +1925,11 @@ module nlc_tb;
         check(done && resp == OKAY && data == CTRL_RESET, $sformatf("read offered during a cfg reset: %h %b", data, resp));
       end
     join
+
+    // a write and a read offered in the first cycles of a cfg reset
+    reset_at_offer(1'b1);
+    reset_at_offer(1'b0);
+    reg_write(IRQ_ENABLE, 32'h0);
 
     // every cycle of a window write and read
     start = core_cycle;
@@ -2431,12 +2468,10 @@ module nlc_tb;
     loop_k3 = 0;
     loop_c2 = 0;
     loop_c3 = 0;
-    core_low = 0;
     core_high = 0;
-    core_low_run = 0;
     cfg_low = 0;
-    cfg_high = 0;
-    cfg_low_run = 0;
+    core_pin_low = '0;
+    cfg_pin_low = '0;
     coef_tracking = 1'b0;
     port_holding = 1'b0;
     coef_valid_prev = 1'b0;
