@@ -310,6 +310,7 @@ module nlc_tb;
 
   typedef struct {
     longint stamp;
+    longint first_edge;
     int     line;
     int     beats;
     longint c2;
@@ -386,7 +387,7 @@ module nlc_tb;
   task automatic source_sample();
     if (adc_valid && adc_ready) begin
       if (segment_index == 0) begin
-        stamp_log.push_back(stamp_t'{beat_count, segment.line, segment.beats, loop_c2, loop_c3});
+        stamp_log.push_back(stamp_t'{beat_count, core_cycle + 1, segment.line, segment.beats, loop_c2, loop_c3});
       end
       beat_count++;
       segment_index++;
@@ -538,6 +539,7 @@ module nlc_tb;
   // AXI4-Lite master
 
   longint aw_edge;
+  longint aw_cycle;
   longint aw_beat;
   longint b_edge;
   longint b_beat;
@@ -592,6 +594,7 @@ module nlc_tb;
     end
     check(s_axi_awready && s_axi_wready, $sformatf("awready and wready apart on a write to %h", addr));
     aw_edge = cfg_cycle + 1;
+    aw_cycle = core_cycle + 1;
     aw_beat = beat_count;
     cfg_wait();
     axi_idle_inputs();
@@ -2266,6 +2269,56 @@ module nlc_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // A COMMIT taken at each of the last beats of a fill, and just after it, from an idle pipeline.
+  // Every beat belongs to the fill or to its restart, so the fill ends as exactly one STALE record
+  // or one aborted fill. The first step puts the handshake a few beats past the fill, and each
+  // later step starts the fill one cycle later, so the handshake moves one beat earlier.
+  task automatic commit_at_fill_end();
+    logic [31:0] aborts_before;
+    logic [31:0] aborts;
+    logic [31:0] flags;
+    int records_before;
+    int beat;
+    int skew;
+    int lead;
+    bit covered;
+    lead = 254;
+    covered = 1'b0;
+    skew = 0;
+    do begin
+      reg_read(ABORT_COUNT, aborts_before);
+      records_before = records_seen;
+      cfg_wait();
+      fork
+        begin
+          core_wait(skew);
+          send_block(0);
+        end
+        begin
+          core_wait(lead);
+          reg_write(COMMIT, 32'h1);
+          commit_beat = aw_beat;
+        end
+      join
+      beat = int'(aw_cycle - stamp_log[stamp_log.size() - 1].first_edge) + 1;
+      covered = covered || beat == 255;
+      wait_source_idle();
+      core_wait(8);
+      reg_read(ABORT_COUNT, aborts);
+      reg_read(IRQ_STATUS, flags);
+      drain();
+      $display("COMMIT at beat %0d of a fill: %0d record, %0d aborted fill", beat, records_seen - records_before,
+               aborts - aborts_before);
+      check(records_seen - records_before + aborts - aborts_before == 1,
+            $sformatf("COMMIT at beat %0d of a fill: %0d records and %0d aborted fills, expected one in all", beat,
+                      records_seen - records_before, aborts - aborts_before));
+      check(aborts == aborts_before || flags[3], $sformatf("COMMIT at beat %0d of a fill: abort without ABORT", beat));
+      reg_write(IRQ_STATUS, IRQ_ABORT);
+      skew++;
+    end while (beat > 250 && skew < 16);
+    check(covered, "no COMMIT handshake fell on the 255th beat of a fill");
+  endtask
+
   task automatic run_commit();
     logic [31:0] count_before;
     logic [31:0] count_after;
@@ -2289,6 +2342,7 @@ module nlc_tb;
     check_next_record(info);
     check(!info.stale && info.line == 512 && info.cfg == 1, "record after the commit");
     drain();
+    commit_at_fill_end();
 
     // a commit during a fill restarts it without an abort
     reg_read(ABORT_COUNT, count_before);
@@ -2479,6 +2533,7 @@ module nlc_tb;
     coef_transfer_prev = 1'b0;
     first_accept_after_reset = 0;
     aw_edge = 0;
+    aw_cycle = 0;
     aw_beat = 0;
     b_edge = 0;
     b_beat = 0;
@@ -2494,6 +2549,7 @@ module nlc_tb;
       "workload": watchdog_cycles = 250000;
       "closed_loop": watchdog_cycles = 200000;
       "gaps": watchdog_cycles = 250000;
+      "commit": watchdog_cycles = 250000;
       "axi": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
