@@ -52,6 +52,7 @@ def flat_window():
 REALISTIC_BINS = (list(range(66, 76)) + [80, 84, 101, 105, 110, 115, 120] + list(range(130, 142))
                   + [150, 155] + list(range(160, 172)) + [176])
 SECOND_BINS = list(range(68, 80)) + [90, 95, 99] + list(range(112, 126)) + [140, 146, 152, 158]
+CONDITIONING_BINS = list(range(72, 89)) + list(range(112, 129))
 
 
 class Case:
@@ -283,8 +284,9 @@ def saturation(rng):
     return case
 
 
-def ill(rng):
-    case = Case("ill", "nearly proportional basis spectra, a quiet input, a normal record, an empty map")
+def ill(rng, solve_rng):
+    case = Case("ill", "nearly proportional basis spectra, a quiet input, a normal record, an empty map, "
+                       "records for CTRL writes during a solve")
     case.add_window(hann_window())
     case.add_config(REALISTIC_BINS, fold=True, xshift=0)
 
@@ -307,6 +309,29 @@ def ill(rng):
     # an empty map gives a record with no entries
     case.add_config([], fold=False, xshift=0)
     assert case.expect(2 * BEATS_PER_RECORD, 1).flags["zero"]
+
+    # Records for CTRL writes during a solve. An offset with one tone near bin 40 passes every test
+    # but conditioning, which it fails at COND_M 4 and below and passes at 15.
+    config = case.add_config(CONDITIONING_BINS, fold=False, xshift=0, cond_m=4)
+    setting = case.configs[config]
+    n = np.arange(model.RECORD_LENGTH)
+    while True:
+        cycles = 4 * solve_rng.uniform(39.5, 40.5)
+        wave = 5500 + 1200 * np.sin(2 * np.pi * cycles * n / model.RECORD_LENGTH + solve_rng.uniform(0, 2 * np.pi))
+        samples = np.round(wave + solve_rng.normal(0, 3, model.RECORD_LENGTH)).astype(np.int64)
+        result = model.record(samples, window, setting["map"], setting["fold"], setting["xshift"], setting["cond_m"])
+        solution = result.solution
+        product = solution.sums["A"] * solution.sums["C"]
+        if (solution.det > 0 and abs(solution.n2) < solution.det and abs(solution.n3) < solution.det
+                and (solution.det << setting["cond_m"]) < product <= solution.det << 15
+                and not result.flags["saturated"]):
+            break
+    block = case.add_block(samples)
+    for _ in range(2):
+        case.add_block(converted(solve_rng, 3000, -2000))
+    results = case.expect_blocks(range(block, block + 3), [config])
+    assert results[(block, config)].status() == 0x220400
+    accepted({key: results[key] for key in results if key[0] != block}, case.name)
     return case
 
 
@@ -344,7 +369,8 @@ def build(seed):
         closed_loop(rng),
         one_entry(rng),
         saturation(rng),
-        ill(rng),
+        # the solve records draw from a generator of their own, so the later cases keep their vectors
+        ill(rng, np.random.default_rng(seed + 1)),
         plain("gaps", "records around aborted fills", 4, rng),
         plain("stall", "records at a stalled coefficient port", 5, rng),
         plain("resets", "records around resets", 4, rng),

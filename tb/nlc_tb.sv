@@ -40,6 +40,7 @@ module nlc_tb;
   localparam int CFG_WORDS = 10;
   localparam int RECORD_WAIT = 40000;
   localparam int AXI_WAIT = 4000;
+  localparam int SOLVE_WRITES = 6;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int ERROR_LIMIT = 10;
@@ -1353,6 +1354,75 @@ module nlc_tb;
     send_block(2);
     check_next_record(info);
     check(info.status[8] && info.status[23:16] == 0 && !info.status[13], "empty map did not give ZERO");
+    drain();
+    solve_writes();
+  endtask
+
+  // Offers a write, with the port idle, whose handshake falls at clk_core edge `target` or the one
+  // before. `latency` is the handshake's distance from a start on a clk_cfg edge.
+  task automatic write_at(input longint target, input longint latency, input logic [11:0] addr,
+                          input logic [31:0] data);
+    cfg_wait();
+    while (core_cycle + latency < target - 1) begin
+      cfg_wait();
+    end
+    reg_write(addr, data);
+  endtask
+
+  // CTRL written while a record is solved. Each record must be judged with COND_M and STEP_K as
+  // they stood when its solve started, so lowering COND_M from 4 to 0 leaves the ill-conditioned
+  // block 3 rejected, and lowering STEP_K from 4 to 2 leaves the update of blocks 4 and 5 at 4.
+  task automatic solve_writes();
+    record_t info;
+    longint start;
+    longint latency;
+    longint load;
+    longint due;
+    longint offset;
+    logic [31:0] ctrl;
+    int step_leads [2];
+    step_leads = '{200, 2};
+    stage_cfg(2);
+    commit();
+    ctrl = ctrl_word(2);
+    cfg_wait();
+    start = core_cycle;
+    reg_write(CTRL, ctrl);
+    latency = aw_cycle - start;
+
+    // records at the sustained rate, so each would load a whole number of records after the first
+    send_block(4, RECORD_CYCLES - 256);
+    repeat (SOLVE_WRITES) begin
+      send_block(3, RECORD_CYCLES - 256);
+    end
+    send_block(5, RECORD_CYCLES - 256);
+    send_block(4, RECORD_CYCLES - 256);
+    check_next_record(info);
+    check(info.loaded, "block 4 under COND_M 4 did not update");
+    load = transfer_cycles[transfer_cycles.size() - 1] - 1;
+
+    // COND_M lowered to 0 from 216 to 206 cycles before the load, while the conditioning test runs
+    for (int i = 1; i <= SOLVE_WRITES; i++) begin
+      due = load + i * RECORD_CYCLES;
+      write_at(due - 216 + 2 * (i - 1), latency, CTRL, ctrl & ~32'h0000_F000);
+      offset = due - aw_cycle;
+      $display("COND_M 4 to 0 %0d cycles before the load", offset);
+      check_next_record(info);
+      check(info.status[10] && !info.status[13],
+            $sformatf("COND_M lowered %0d cycles before the load: STATUS %h, expected ILL", offset, info.status));
+      reg_write(CTRL, ctrl);
+    end
+
+    // STEP_K lowered to 2, once early in the solve and once at its end
+    foreach (step_leads[i]) begin
+      due = load + (SOLVE_WRITES + 1 + i) * RECORD_CYCLES;
+      write_at(due - step_leads[i], latency, CTRL, (ctrl & ~32'h0000_0F00) | 32'h0000_0200);
+      offset = due - aw_cycle;
+      $display("STEP_K 4 to 2 %0d cycles before the load", offset);
+      check_next_record(info);
+      check(info.loaded, $sformatf("STEP_K lowered %0d cycles before the load: the record did not update", offset));
+      reg_write(CTRL, ctrl);
+    end
   endtask
 
   task automatic run_gaps();
@@ -2549,6 +2619,7 @@ module nlc_tb;
       "workload": watchdog_cycles = 250000;
       "closed_loop": watchdog_cycles = 200000;
       "gaps": watchdog_cycles = 250000;
+      "ill": watchdog_cycles = 250000;
       "commit": watchdog_cycles = 250000;
       "axi": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 400000;
