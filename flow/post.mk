@@ -7,6 +7,7 @@ GRT_FUNC_ODB := $(BUILD_DIR)/grt_func.odb
 GRT_ODB := $(BUILD_DIR)/grt.odb
 ROUTE_ODB := $(BUILD_DIR)/route.odb
 ECO_ODB := $(BUILD_DIR)/eco.odb
+SETUP_VT_ODB := $(BUILD_DIR)/setup_vt.odb
 FINAL_ODB := $(BUILD_DIR)/final.odb
 FINAL_DEF := $(BUILD_DIR)/final.def
 FINAL_NETLIST := $(BUILD_DIR)/final.v
@@ -64,12 +65,13 @@ POST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(REPORT_DIR) \
 
 POST_INPUTS = flow/common.mk $(SDC_func) $(SDC_shift) /opt/signoff/sdc.tcl inputs-changed
 
-.PHONY: cts grt route eco final gds views post layout_image
+.PHONY: cts grt route eco setup_vt final gds views post layout_image
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+setup_vt: $(SETUP_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 views: $(VIEW_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/nlc_$(corner).lib) \
@@ -89,7 +91,10 @@ $(BUILD_DIR)/route.md5: $(GRT_ODB) flow/route.tcl $(POST_INPUTS)
 $(BUILD_DIR)/eco.md5: $(ROUTE_ODB) flow/eco.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.md5: $(ECO_ODB) flow/finish.tcl $(POST_INPUTS)
+$(BUILD_DIR)/setup_vt.md5: $(ECO_ODB) flow/setup_vt.tcl $(POST_INPUTS)
+	$(call stamp,$(shell openroad -version) $(SETUP_MARGIN))
+
+$(BUILD_DIR)/final.md5: $(SETUP_VT_ODB) flow/finish.tcl $(POST_INPUTS)
 	$(call stamp,$(shell openroad -version) $(FILL_CELLS))
 
 $(BUILD_DIR)/views.md5: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(SKEW_SCHEDULE) $(POST_INPUTS)
@@ -146,10 +151,20 @@ $(ECO_ODB): $(BUILD_DIR)/eco.md5
 	mv $@.tmp $@
 	@cat $(REPORT_DIR)/eco_summary.txt $(REPORT_DIR)/eco_taps.txt $(REPORT_DIR)/eco_shift_hold.txt
 
+# Setup on the extracted ECO database
+# Combinational cells on paths under the setup margin at SS take their SLVT
+# twins, which keep the routed wires.
+$(SETUP_VT_ODB): $(BUILD_DIR)/setup_vt.md5
+	@mkdir -p $(LOG_DIR)
+	$(POST_ENV) VT_INPUT=$(ECO_ODB) VT_OUTPUT=$@.tmp SETUP_VT_TARGET=$(SETUP_MARGIN) \
+	  $(OPENROAD) flow/setup_vt.tcl > $(LOG_DIR)/setup_vt.log 2>&1 || { tail -n 40 $(LOG_DIR)/setup_vt.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(REPORT_DIR)/setup_vt.txt
+
 # Fill, final database, DEF, netlist and extracted timing of each mode
 $(FINAL_ODB): $(BUILD_DIR)/final.md5
 	@mkdir -p $(LOG_DIR)
-	$(POST_ENV) FINISH_STEP=fill FINISH_INPUT=$(ECO_ODB) FINAL_ODB=$@.tmp FINAL_DEF=$(FINAL_DEF) \
+	$(POST_ENV) FINISH_STEP=fill FINISH_INPUT=$(SETUP_VT_ODB) FINAL_ODB=$@.tmp FINAL_DEF=$(FINAL_DEF) \
 	  FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) FILL_CELLS="$(FILL_CELLS)" \
 	  $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -n 40 $(LOG_DIR)/final.log; exit 1; }
 	for mode in $(MODES); do \
