@@ -153,11 +153,14 @@ $(ECO_ODB): $(BUILD_DIR)/eco.md5
 
 # Setup on the extracted ECO database
 # Combinational cells on paths under the setup margin at SS take their SLVT
-# twins, which keep the routed wires.
+# twins, which keep the routed wires. One session chooses them on extracted
+# wires and a second one, which never extracts, applies them.
 $(SETUP_VT_ODB): $(BUILD_DIR)/setup_vt.md5
 	@mkdir -p $(LOG_DIR)
-	$(POST_ENV) VT_INPUT=$(ECO_ODB) VT_OUTPUT=$@.tmp SETUP_VT_TARGET=$(SETUP_MARGIN) \
+	$(POST_ENV) VT_STEP=measure VT_INPUT=$(ECO_ODB) SETUP_VT_TARGET=$(SETUP_MARGIN) \
 	  $(OPENROAD) flow/setup_vt.tcl > $(LOG_DIR)/setup_vt.log 2>&1 || { tail -n 40 $(LOG_DIR)/setup_vt.log; exit 1; }
+	$(POST_ENV) VT_STEP=apply VT_INPUT=$(ECO_ODB) VT_OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/setup_vt.tcl > $(LOG_DIR)/setup_vt_apply.log 2>&1 || { tail -n 40 $(LOG_DIR)/setup_vt_apply.log; exit 1; }
 	mv $@.tmp $@
 	@cat $(REPORT_DIR)/setup_vt.txt
 

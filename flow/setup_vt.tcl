@@ -13,6 +13,28 @@ foreach library [concat $ss_libs $ff_libs] {
 read_db $::env(VT_INPUT)
 set block [ord::get_db_block]
 
+# Apply
+# Extraction rewrites the routed wires and drops the router's patches, so the
+# database is written from a session that never extracted. This one reads
+# the cells that the measure session chose.
+if {$::env(VT_STEP) eq "apply"} {
+  set channel [open $report_dir/setup_vt_cells.txt]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name from to to_master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "setup by Vt: $name is not a $from in $::env(VT_INPUT)"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to_master]
+    incr count
+  }
+  close $channel
+  puts "setup by Vt: $count cells to SLVT"
+  write_db $::env(VT_OUTPUT)
+  exit
+}
+
 set ::clock_tree_built 1
 set_mode func
 define_scene ss_func -mode func -liberty $ss_libs
@@ -79,5 +101,4 @@ dict for {name masters} $swapped {
   puts $channel "$name [join $masters { to }]"
 }
 close $channel
-puts "setup by Vt: [dict size $swapped] cells, [expr {[clock seconds] - $start}] s"
-write_db $::env(VT_OUTPUT)
+puts "setup by Vt: [dict size $swapped] cells chosen, [expr {[clock seconds] - $start}] s"
