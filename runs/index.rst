@@ -30,6 +30,7 @@ clock-4     8a76d24 clock tree, one                                             
                     trial routed
 post-8      8a76d24 ECO route,       +9.2 ps   0.0 ps      -3.6 ps   0          129   10,472.8 um2     post-8.rst
                     stopped
+post-9      daf474a sign-off         +5.3 ps   0.0 ps      +6.4 ps   0          0     10,489.1 um2     post-9.rst
 =========== ======= ================ ========= =========== ========= ========== ===== ================ ============================
 
 place-1 has the accumulator's shared update datapath, and place-2 one for each
@@ -92,3 +93,8 @@ post-8 is the whole chain from a clean clone of 8a76d24. It stopped in
 the ECO's detailed route with 129 violations; its figures come from the
 ECO's unfinished database with the targets script's own extraction, and
 its hold figure is shift mode at FF at input ports (post-8.rst).
+post-9 is the whole chain from a clean clone of 3247adf, with the RTL
+repairs of fd1b303, taken on in the same build to 4f35d98 and daf474a, which
+add and mend a setup stage by Vt after the ECO. Its hold figure is
+sign-off's worst of both modes at FF, and its build is release 1.1
+(post-9.rst).
