@@ -9,8 +9,8 @@ towards the AXI4-Lite fabric and the test controller. Inside, the block is
 one flat level in ASAP7 with 22 SRAM macros, built for 1.1 GHz at SS
 (0.63 V, 100 C).
 
-This is release 1.0 (commit 0c34f96, built by the run post-6). The figures
-below come from post-6's final database and its hand-off set. Every check
+This is release 1.1 (commit daf474a, built by the run post-9). The figures
+below come from post-9's final database and its hand-off set. Every check
 of the sign-off passes, but the block is not signed off, because the skew
 schedule misses its 15 ps tolerance. That miss is described at the end,
 with what it means for the chip.
@@ -20,7 +20,7 @@ Hand-off set
 
 ``make handoff`` collects the set into ``build/nlc/handoff`` from one final
 database and one checkout, and ``make signoff`` runs it after the clock
-targets. Name the run on the command line (``make handoff HANDOFF_RUN=post-6``)
+targets. Name the run on the command line (``make handoff HANDOFF_RUN=post-9``)
 so that the manifest carries it.
 
 ====================== ================================================================
@@ -109,8 +109,8 @@ so the chip must not route over the block on those layers.
 The specification allows 2.5% static drop on each rail. That limit covers
 the block from its M9 pins to its cells, and the chip's drop from the pads
 to those pins adds to it, so the chip must keep its own share within its
-total budget less 2.5%. On post-6 the block uses 2.02% on VDD (14.1 mV of
-0.7 V at TT) and 2.28% on VSS (15.9 mV), with 101.1 mW in the sustained
+total budget less 2.5%. On post-9 the block uses 2.11% on VDD (14.8 mV of
+0.7 V at TT) and 1.69% on VSS (11.8 mV), with 100.8 mW in the sustained
 workload and the SRAM powers of the specification.
 
 Clocks
@@ -118,20 +118,20 @@ Clocks
 
 ============ ========= ================================= =========================
 clock        period    source                            mean arrival at flops,
-                                                         SS / FF (post-6)
+                                                         SS / FF (post-9)
 ============ ========= ================================= =========================
-clk_core     909 ps    ADC clock divider                 310.8 / 222.9 ps
-clk_cfg      1,818 ps  same divider, divided by two,     327.5 / 227.9 ps
+clk_core     909 ps    ADC clock divider                 314.1 / 226.5 ps
+clk_cfg      1,818 ps  same divider, divided by two,     322.3 / 223.5 ps
                        edge-aligned with clk_core
-clk_scan     10 ns     test controller, shift mode only  563.7 / 364.3 ps
+clk_scan     10 ns     test controller, shift mode only  549.0 / 357.2 ps
 ============ ========= ================================= =========================
 
 clk_cfg is divided by two from the source of clk_core and its rising edges
 coincide with every other rising edge of clk_core. The block times the paths
 between the two as synchronous, with both pins at the same time. Any skew
 that the chip adds between the two pins comes straight off those paths. On
-post-6, clk_cfg may arrive up to 12.4 ps after clk_core (hold from clk_core
-to clk_cfg at FF) and up to 20.1 ps before it (hold from clk_cfg to
+post-9, clk_cfg may arrive up to 12.7 ps after clk_core (hold from clk_core
+to clk_cfg at FF) and up to 21.0 ps before it (hold from clk_cfg to
 clk_core at FF). We measured these with the functional SDC on the final
 database and the flow's own extraction, with the pins edge-aligned, so they
 can differ from sign-off's by a few ps.
@@ -141,11 +141,11 @@ block has the same internal tree, so the chip balances the eight clk_core
 pins to one arrival, and the eight clk_cfg pins to the same. A clock tree
 tool that balances to the flops can take the block's insertion from the
 timing model (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-clk_core, 248.4 and 350.1 ps at SS in post-6's model, which include the SRAM
+clk_core, 241.1 and 344.5 ps at SS in post-9's model, which include the SRAM
 pins scheduled early). The specification budgets at most 350 ps from the pin
-to the flops without an offset. post-6 needs 310.8 ps on average at SS and
-342.9 ps at the latest flop (222.9 ps on average at FF), with 53.7 ps of
-skew, so the chip may plan on the budget.
+to the flops without an offset. On post-9 the latest flop sees 339.4 ps at
+SS, with 49.6 ps of skew and the means given above, so the chip may plan on
+the budget.
 
 clk_scan is asynchronous to both functional clocks and is used for shifting
 only. It reaches every flop through the clock muxes at the two functional
@@ -155,15 +155,15 @@ Port budgets
 ============
 
 The port delays of both modes count from the clock's mean arrival at the
-block's own flops, not from the clock pin. post-6's written SDC files name a
-reference register for each clock (``u_bin_seq.map_shadow[212]_reg/CLK``
-for clk_core, ``active_map[53]_reg/CLK`` for clk_cfg and
-``u_fft.u_stage5.line[40][9]_reg/CLK`` for clk_scan), whose arrival is
+block's own flops, not from the clock pin. post-9's written SDC files name a
+reference register for each clock (``stamp1[11]_reg/CLK`` for clk_core,
+``u_regs.map_word[4][0]_reg/CLK`` for clk_cfg and
+``u_fft.u_twiddle8.sum_partial[43]_reg/CLK`` for clk_scan), whose arrival is
 nearest that mean. For example, an adc_data word that the back end launches
 on one clk_core edge must reach the pins no later than 320 ps after that
-edge reaches the block's flops, which is about 631 ps after the edge at the
-clk_core pin at SS on post-6 (320 ps plus the mean of 310.8 ps). It must
-also not reach them before that edge does.
+edge reaches the block's flops, which is about 634 ps after the edge at the
+clk_core pin at SS on post-9 (320 ps plus the clk_core mean under Clocks).
+It must also not reach them before that edge does.
 
 ===== =================================== ======== ============= ========= ========= =======
 mode  ports                               clock    external max  external  internal  load
@@ -190,8 +190,8 @@ and every other output 10 fF. ``port_budgets.txt`` lists every port.
 The timing models cover functional mode, and shift mode is given by its SDC
 and the netlist. The models leave the SDC's drivers and loads out, so the
 chip's own drivers and loads apply. They also carry no on-chip variation. With the
-block's 5% derate at SS, setup at the ports grows by 22 to 36 ps, hold by 22
-to 25 ps and clock to output by 27 to 37 ps (post-6, ``model_check.txt``).
+block's 5% derate at SS, setup at the ports grows by 21 to 36 ps, hold by 21
+to 25 ps and clock to output by 27 to 36 ps (post-9, ``model_check.txt``).
 The model's setup and hold values are timing checks, which a cell-delay
 derate leaves alone, so the chip must add that margin at the ports.
 
@@ -233,22 +233,23 @@ data input against clk_scan. The chains are muxed-D and each stays inside one
 functional clock tree. scan_out[i] is the last flop of chain i gated with
 scan_en, so it is low in functional mode.
 
-======================== =========== ==========
-chains                   clock tree  flops
-======================== =========== ==========
-0, 8                     clk_core    590 each
-1, 3 to 7, 9 to 15       clk_core    591 each
-2                        clk_cfg     677
-======================== =========== ==========
+=============================== =========== ==========
+chains                          clock tree  flops
+=============================== =========== ==========
+0, 1, 4, 6, 7, 9, 11, 12, 14    clk_core    591 each
+3, 5, 8, 10, 13, 15             clk_core    592 each
+2                               clk_cfg     677
+=============================== =========== ==========
 
-On post-6 the 16 chains hold all 9,540 flops, so a full load takes 677
+On post-9 the 16 chains hold all 9,548 flops, so a full load takes 677
 shifts. The scan flop of ASAP7 (``SDFH``) has only an inverted output, so
 every flop stores the complement of what the flop before it holds. The flop
 at position p of a chain (0 at scan_in) holds the bit shifted in when p is
 even and its complement when p is odd, and a chain of odd length (every
-chain but 0 and 8) delivers the complement of the shifted bits at scan_out.
+chain but 3, 5, 8, 10, 13 and 15) delivers the complement of the shifted bits
+at scan_out.
 ``scan_chains.txt`` lists every flop with its position and this inversion.
-On post-6 a shift simulation passed through all 16 chains of the final
+On post-9 a shift simulation passed through all 16 chains of the final
 netlist. The chains differ from run to run, so ``scan_chains.txt`` must come
 from the same hand-off set as the netlist.
 
@@ -257,33 +258,33 @@ Skew schedule
 
 Every SRAM clock pin is scheduled 60 ps early at SS, which covers the
 macros' 50 ps input hold and gives their reads more of the cycle. The offset
-is scaled with the tree to 43.0 ps at FF. No flop has an offset. The
-intended latency is the mean of the clk_core flops plus the offset, 250.8 ps
-at SS and 179.9 ps at FF on post-6.
+is scaled with the tree to 43.3 ps at FF. No flop has an offset. The
+intended latency is the mean of the clk_core flops plus the offset, 254.1 ps
+at SS and 183.3 ps at FF on post-9.
 
 =============================== ===== ================ ================
 SRAM clock pins                 pins  routed SS (ps)   routed FF (ps)
 =============================== ===== ================ ================
-capture buffers A and B         2     257.0 to 257.3   175.3 to 175.5
-window                          1     260.8            164.5
-FFT stage 1 delay line          2     257.5 to 257.7   158.6 to 158.9
-FFT stages 2 to 4 delay lines   3     260.4 to 264.7   161.2 to 165.3
-spectrum bank 0                 3     261.6 to 266.5   173.4 to 178.3
-spectrum bank 1                 3     263.7 to 266.7   171.7 to 174.5
-accumulator bank 0, rclk, wclk  8     266.6 to 269.1   186.5 to 188.7
-accumulator bank 1, rclk, wclk  8     266.8 to 268.5   173.6 to 175.2
+capture buffers A and B         2     259.1 to 259.2   177.8 to 177.9
+window                          1     266.1            166.8
+FFT stage 1 delay line          2     260.8 to 261.0   163.1 to 163.4
+FFT stages 2 to 4 delay lines   3     249.0 to 264.0   161.0 to 165.9
+spectrum bank 0                 3     261.1 to 266.1   172.5 to 177.6
+spectrum bank 1                 3     260.0 to 262.7   174.3 to 176.8
+accumulator bank 0, rclk, wclk  8     267.1 to 269.6   186.6 to 188.9
+accumulator bank 1, rclk, wclk  8     258.0 to 266.4   181.0 to 184.2
 =============================== ===== ================ ================
 
 ``skew_schedule.csv`` gives every pin in both modes with its written reason.
-The specification allows 15 ps between intended and routed latency. post-6
-misses that by up to 18.3 ps late at SS (both accumulator banks) and
-21.3 ps early at FF (FFT stage 1). In shift mode the same pins read up to
-17.1 ps late at SS and 25.9 ps early at FF, because clk_scan's flops scale
-by 0.646 from SS to FF against clk_core's 0.717. Every SRAM clock is still 42 to 54 ps
-ahead of the flops at SS and 34 to 64 ps at FF. An early SRAM clock eases
-hold at the macros and costs setup on the paths that they capture, which
-is inside the block and already counted in its slack, so the misses do not
-reach the chip.
+The specification allows 15 ps between intended and routed latency. post-9
+misses that by up to 15.5 ps late at SS (accumulator bank 0) and 22.2 ps
+early at FF (FFT stage 4). In shift mode the same pins read up to 14.9 ps
+late at SS, inside the tolerance, and up to 26.3 ps early at FF, because
+clk_scan's flops scale by 0.651 from SS to FF against clk_core's 0.721.
+Every SRAM clock is still 44 to 65 ps ahead of the flops at SS and 38 to
+66 ps at FF. An early SRAM clock eases hold at the macros and costs setup on
+the paths that they capture, which is inside the block and already counted
+in its slack, so the misses do not reach the chip.
 
 SRAM timing views
 =================
@@ -296,14 +297,16 @@ every figure of the timing models that such a path sets.
 Not signed off
 ==============
 
-One item stands open after post-6, and every check of the sign-off passes.
+One item stands open after post-9, and every check of the sign-off passes.
 
 ===================== ================================ ======================
-item                  post-6                           required
+item                  post-9                           required
 ===================== ================================ ======================
-skew schedule         up to 18.3 ps late at SS and     within 15 ps
-                      25.9 ps early at FF (shift mode)
+skew schedule         3 of 30 pins late at SS in       within 15 ps
+                      functional mode, 6 early at FF
+                      in each mode
 ===================== ================================ ======================
 
 The miss stays inside the block, as described under Skew schedule. Hold in
-shift mode, open after post-5, now passes at every corner (+7.1 ps at FF).
+shift mode passes at every corner on post-9 (+6.4 ps at FF in the sign-off's
+timing).
